@@ -1,0 +1,57 @@
+# CLOCK
+create_clock -name core_clk -period 952 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# MODE
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so the macros take a 10% derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Every slice port is registered inside, so the slice keeps 332 ps of the
+# period at each port and the top gets 620 ps for its flop and the wire.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set slice_share 620
+
+# records, gather, done and counters
+set_input_delay {*}$outside -max $slice_share [get_ports {in_valid[*] in_entry[*] gather_valid gather_addr[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {in_valid[*] in_entry[*] gather_valid gather_addr[*]}]
+set_output_delay {*}$outside -max $slice_share [get_ports {in_credit done_* gather_rvalid gather_rdata[*] stat_*}]
+set_output_delay {*}$outside -min 0 [get_ports {in_credit done_* gather_rvalid gather_rdata[*] stat_*}]
+
+# configuration
+set_input_delay {*}$outside -max $slice_share [get_ports {cfg_*}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_*}]
+
+# memory port
+set_input_delay {*}$outside -max $slice_share [get_ports -filter "direction == input" {mem_*}]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" {mem_*}]
+set_output_delay {*}$outside -max $slice_share [get_ports -filter "direction == output" {mem_*}]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {mem_*}]
+
+# reset, which comes from the top's synchronizer
+set_input_delay {*}$outside -max $slice_share [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+
+# scan chains, timed in this mode too because a chain's ends are functional flops
+set_input_delay {*}$outside -max $slice_share [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $slice_share [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
