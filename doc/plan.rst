@@ -1,0 +1,711 @@
+Terrazzo-RAE specification
+==========================
+
+Terrazzo-RAE applies remote atomic updates for one 400 Gb/s NIC port. Batches
+of 128-bit update records arrive on a 512-bit stream. The top hashes each
+record's page to one of six identical slices, and each slice sorts its records
+by page, reads the touched lines from memory over its own AXI4 port, applies
+the updates in arrival order and writes the lines back. Fetch values go back
+to the top, which sends one reply packet per batch. The function is set by the
+requirements, section 1 (Function). The ports, formats, registers, resets and
+the outcome where requests meet are given in the interface specification, and
+the slice boundary in Slice partition ports.
+
+We build the block in ASAP7 as two levels: the top ``rae_top`` and the hardened
+slice ``rae_slice``, placed six times as ``u_slice0`` to ``u_slice5``. Slice k
+serves memory port k. The sizing parameter is ``LANES``, the number of apply
+lanes in a slice, planned at 3. Only 3 gives the 108 macros of the
+requirements, section 2 (Size): 6 x (6 + 4 x 3) = 108, where 4 would give 132.
+
+Data flow
+---------
+
+- The receive stream delivers a flit of four records per cycle. The top checks
+  each record, hashes its page and writes it into the staging queue of its
+  slice.
+- Each slice takes up to two entries a cycle into a 32-entry ingress FIFO, and
+  from there one entry a cycle into the open-page table.
+- The table collects the records of a page in a bucket region of 32 records.
+  A full entry, a close marker or a table overflow drains an entry.
+- Dispatch hands a drained page to a free lane context and holds the page
+  until its last write response.
+- The context reads the page's records, reads each touched line, applies the
+  records in arrival order, writes each line back and stores fetch values in
+  the reply store.
+- A batch is done in a slice when its close marker has been seen and all of
+  its records have retired. When all six slices report done, the top gathers
+  the fetch values and sends the reply packet.
+
+Top units
+---------
+
+The top holds about 30,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - Receive unpack
+     - Accepts a flit only when all four records fit. Checks the record format
+       (reserved bits, opcode, duplicate fetch slot, fetch count). Hashes the
+       page by an XOR fold to 12 bits, then modulo 6, and broadcasts the four
+       records along the south band with a slice number each.
+   * - Staging queues
+     - One per slice, placed near its column. Four entries, four writes a
+       cycle, up to two entries a cycle into the slice under a credit count
+       of 32.
+   * - Batch table
+     - 16 batch slots with tag, record count, status, the owning slice of each
+       fetch slot (16 x 32 x 3 bits) and the done flag of each slice.
+   * - Reply gather
+     - Reads the fetch values from the owning slices' reply stores and packs
+       the reply flits. A slot is freed when the last flit is accepted.
+   * - Port register slices
+     - A two-entry register slice on every AXI channel of each memory port and
+       on both streams, in the south band near the pins.
+   * - CSR block
+     - On ``fabric_clk`` in the north band. AHB-Lite slave, configuration
+       registers, counter snapshots, sticky error flags and ``irq``.
+
+After the last flit of a batch, the top puts a close marker for that batch
+into every slice's staging queue, behind the batch's records. Every slice
+therefore sees every close marker, including those of batches that sent it no
+record.
+
+Slice units
+-----------
+
+The slice holds about 50,000 cells at three lanes plus about 5,000 for the
+ingress FIFO, and 18 macros: four ``fakeram_256x64`` in the bucket store, two
+in the reply store and four ``fakeregfile_128x64`` in each lane's line buffer.
+Every slice input and output is registered inside the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - Ingress FIFO
+     - 32 entries (records and close markers), two writes and one read a
+       cycle. It absorbs the bursts that hash imbalance gives one slice.
+   * - Open-page table
+     - 16 entries of page, count (0 to 32), batch mask and state. Match,
+       allocate and count update complete in one cycle, for one record a
+       cycle, with back-to-back records to one page.
+   * - Bucket store
+     - Four ``fakeram_256x64`` as two banks by record index bit 0, each bank
+       256 x 128 bits, addressed by entry and pair. A two-entry write skid.
+   * - Dispatch
+     - Drained-page queue in age order, 16-entry hold table, one hand-off a
+       cycle.
+   * - Lane (``LANES`` times)
+     - Two page contexts, one apply pipeline and a 4 KiB line buffer of four
+       ``fakeregfile_128x64``. Lane l uses AXI IDs 2l and 2l+1.
+   * - Memory arbiter
+     - Merges the lanes' AR, AW and W onto the slice port and returns R and B
+       by ID.
+   * - Reply store
+     - Two ``fakeram_256x64``, addressed by batch slot and reply slot.
+   * - Batch counters
+     - For each batch slot a count of page units in flight and a marker flag.
+
+Open-page table
+~~~~~~~~~~~~~~~
+
+A record matches the open entry of its page, or takes a free entry. The entry
+writes the record into the bucket store at index ``count`` and increments the
+count. An entry drains when its count reaches 32, when the close marker of a
+batch in its mask reaches the table, or when a record of a new page finds no
+free entry (the oldest open entry drains and the record waits). A drained
+entry stays reserved until its lane has read all of its records. The next
+record of a drained page opens a new entry, so one page can occupy several
+entries at once.
+
+Bucket store and write skid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane reads records 2p and 2p+1 of an entry in one access to both banks, and
+the pair returns two cycles after the accepted request. Reads win the banks.
+A table write that meets a read, or finds the skid not empty, waits in the
+skid and goes to its bank in the next cycle without a read, in order. A full
+skid stops the reads for a cycle, and the table holds its next record while
+the skid stays full and a read waits, so neither side starves.
+
+An entry enters the drained-page queue only when none of its writes waits in
+the skid. The pending set is the skid's content at the start of the cycle and
+the table's write of that cycle. Without this rule a lane can read a record
+before it has been written (see Protocol models).
+
+Dispatch and the page hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dispatch hands the oldest drained page that no hold covers to a free context,
+one page a cycle. The comparison includes a hold made in the same cycle. A
+page is held from the cycle of the hand-off until the write response of its
+last line and the landing of its reply writes. The context itself is freed at
+its last W beat, so a page can stay held while its context serves another
+page. Dispatch stalls while all 16 holds are in use.
+
+Two drains of one page are held or free together, so they leave in drain
+order. Pages that are not held overtake a held one, so one page that appears
+in every batch does not stop the other lanes.
+
+Lane
+~~~~
+
+A context reads its page's records (16 pair reads for 32 records) and builds
+the set of touched lines in first-touch order. It issues one line read (two
+beats of 256 bits) per touched line in that order. Reads of one ID return in
+order, so the lines of a context arrive in first-touch order. The context
+applies its records strictly in arrival order, each as soon as its line has
+arrived, and writes each line back in full after its last record. A page
+touches at most 32 lines, so the two contexts share the 64 line slots of the
+line buffer. Word w of slot s sits in macro w mod 4 at row 2s + w / 4.
+
+The apply pipeline has two stages:
+
+- In the issue stage the next record of a context leaves its prefetch
+  register and reads its word from the line buffer. The two contexts
+  alternate when both have a record ready.
+- In the apply stage the old word is taken from the read, or from the result
+  register when the record directly ahead was to the same word of the same
+  line. The ALU computes the new word, which is written into the line buffer
+  at the end of the cycle and kept in the result register. A fetch writes the
+  old word into the reply queue.
+
+The forward from the result register is one of the two single-cycle loops. It
+is needed because a read and a write of one row in the same cycle return the
+old word. A record two or more places behind reads after the write has landed
+and needs no forward.
+
+Line-buffer port schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro has one read and one write port. An R beat writes one row in all
+four macros, a write-back beat reads one row of all four, and the apply reads
+one macro at issue and writes one macro in the apply stage. The schedule is:
+
+- An R beat taken in cycle t is written in cycle t+1 and owns every write port
+  then. The apply does not issue in cycle t, so its write cannot meet the
+  beat.
+- After a beat has held off a waiting apply, the lane refuses R for one cycle,
+  so that a stream of beats leaves the apply every other cycle.
+- A write-back beat read takes a cycle in which an R beat has already blocked
+  the issue, or one the apply leaves idle.
+- Write-back of a line starts no earlier than the cycle after the write of its
+  last record.
+
+Per page at 25.3 touched lines, the write ports carry 50.6 beat writes and
+32 apply writes, and the read ports 32 apply reads and 50.6 write-back reads.
+At the lane's 112 cycles per page (two contexts at 3.5 cycles per update,
+see Throughput budget) each side is busy about 74% of cycles. These figures
+are estimates.
+
+The lane's schedule as measured on the RTL is recorded here from the first
+workload run: the stall cycles per page caused by R beats, by write-back reads
+and by the other context, and the resulting cycles per update.
+
+Batch counting
+~~~~~~~~~~~~~~
+
+A slice counts page units rather than records. ``count[b]`` increments when a
+record of batch b enters a table entry whose batch mask lacks b, and
+decrements at a hold release once for each batch in that hold's mask. A record
+retires when the write response of its line has returned, and the hold is
+released only after that and after its reply writes have landed, so
+``count[b]`` reaching zero after the close marker means that every record of
+the batch has retired. The slice then pulses ``done_valid`` for b once. A page
+unit sits either in a table entry or in a hold, so a count never exceeds
+16 + 16 = 32 and takes 6 bits.
+
+The close marker of batch b drains every open entry of b before any record of
+the next batch reaches the table, so an entry never holds records of two
+batches. The message model checks this. We keep the 16-bit mask so that the
+count rule does not depend on it.
+
+Ordering
+--------
+
+Records of one page all go to one slice, and within the slice through one
+FIFO into the table in arrival order. The page hold then gives the order of
+every word:
+
+- Within one drain, the context applies the records in arrival order.
+- Two drains of one page are applied one after the other, because the second
+  is handed out only after the last write response of the first.
+- The hold ends at the write response, not at the W beat. AXI gives no order
+  between a read and an earlier write, even on one ID, so a read of the next
+  drain could otherwise return the line from before the write.
+
+The outcomes seen at the ports are listed in the interface specification,
+section Ordering.
+
+Throughput budget
+-----------------
+
+Line rate
+~~~~~~~~~
+
+400 Gb/s of 128-bit records is 3.125 x 10^9 records a second. At 1.05 GHz that
+is 3.125 / 1.05 = 2.976 records a cycle, 0.496 a cycle per slice and 0.165 a
+cycle per lane with 18 lanes, which is one update every 6.05 cycles in each
+lane. We aim at no more than 5 cycles an update, to leave headroom for hash
+imbalance.
+
+Lane budget
+~~~~~~~~~~~
+
+A page of 32 updates at random word offsets touches 64 x (1 - (63/64)^32) =
+25.3 lines on average, so a context moves 50.6 R beats and 50.6 W beats per
+page. The memory latency is 96 cycles at the pins plus two register-slice
+cycles each way, 100 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles, counted in full
+     - Cycles, as planned
+   * - Record read, 16 pairs
+     - 16
+     - 16
+   * - First line read to first beat
+     - 100
+     - 100
+   * - R beats of 25.3 lines
+     - 51
+     - 51
+   * - Apply of 32 records
+     - 32
+     - 5 after the last beat
+   * - W beats of 25.3 lines
+     - 51
+     - 51
+   * - Last write response
+     - 100
+     - 0, the hold waits instead
+   * - Context time per page
+     - 350
+     - 223
+
+Counted in full, a context holds a page for 350 cycles, which is 350 / 64 =
+5.5 cycles an update with two contexts. Applying each record as its line
+arrives and freeing the context at its last W beat brings this to 223 cycles,
+or 223 / 64 = 3.5 cycles an update, before contention for the memory port and
+the line buffer.
+
+Memory port
+~~~~~~~~~~~
+
+At 0.496 updates a cycle a slice needs 0.496 x 25.3 / 32 = 0.39 lines a cycle,
+that is 0.79 R beats and 0.79 W beats a cycle on its port, against one beat a
+cycle on each channel. By Little's law about 0.39 x 100 = 40 lines are in
+flight per slice. Note that a lane refusing R for a cycle holds the slice's
+whole R channel in that cycle. This cost is part of the measured schedule.
+
+Batch slots
+~~~~~~~~~~~
+
+A batch holds its slot from its first flit to its reply. Counted like the lane
+budget this lifetime is about 350 cycles, and with queueing about 500. At line
+rate 2.976 x 350 = 1,042 records are in flight, which 16 slots carry only if a
+batch holds at least 1,042 / 16 = 65 records, or 16.3 flits. With a lifetime
+of 500 cycles the bound is 2.976 x 500 / 16 / 4 = 23.3 flits. Below about 17
+to 24 flits a batch, the 16 slots set the rate rather than the lanes. For
+example, 8-flit batches of 32 updates to one page give 16 x 32 / 350 = 1.46
+records a cycle. The line-rate figure is stated for longer batches, and the
+short-batch bench run (``+test=short_batches``) measures and prints the rate
+below the bound.
+
+Workload
+~~~~~~~~
+
+The sustained bench workload (``+test=workload``) sends batches of 64 flits
+over eight pages of 32 updates each, in random order, with four fetch records
+a batch and a 96-cycle memory latency at the pins. It reports
+``updates_per_kcycle`` in steady state, and must reach 2,976.
+
+Protocol models
+---------------
+
+Arrival order of updates to one word is the block's main job, so the protocol
+and the slice pipeline are model-checked in Murphi. The message model follows
+this specification, and the pipeline model follows the bucket store and the
+lane as they are written in the RTL. Both models are in ``model/`` and run
+with ``make model`` outside CI. Each verifier uses four threads and must
+finish within five minutes, and a run cut off by that limit fails.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model has the ingress queue, the open-page table with its
+drained-page queue, dispatch with its hold table, two lanes of two contexts,
+the bucket store, a memory that performs requests in any order across IDs and
+in order within one, the reply store and the batch counters. A read and a
+write of one ID are not ordered against each other, as in AXI. A message that a
+state does not expect is an error. The size is the smallest at which requests
+collide: one slice, two pages, two batches, up to three records, two table
+entries of two records each, two holds.
+
+It checks:
+
+- order: a record is applied to the value left by the record before it to the
+  same word, and a fetch returns that value
+- data: once the run is quiet, memory equals the records applied one after
+  the other
+- the page hold: no two holds cover one page, every busy context and every
+  write in flight is covered by a hold of its page
+- batch completion: done is reported only after every record of the batch has
+  retired and every fetch value has reached the reply store, and from every
+  state a state with both batches done can be reached
+- deadlock: every state other than the quiet end has a successor
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model steps one clock cycle per rule with all registers taking
+their next values from the start of the cycle. It has the table entries, the
+bucket banks with their arbitration and write skid, the queue of closed
+entries, the drained-page queue, the hold table and one context with its
+record read, line read, apply issue, apply stage, result forward, write-back
+and write responses. The other lanes and the other context appear only as
+inputs that take the bucket banks, the R channel, the issue slot or the
+write-back. The size is two pages of one line with two words, up to three
+records and two close markers, two table entries of three records, and a skid
+of two. It checks order and data as above, that a lane reads only records that
+have been written, that an R beat and an apply never write the line buffer in
+one cycle, and that the run can always complete.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time, 4 threads
+     - Result
+   * - Message model
+     - 790,485
+     - 2,455,911
+     - 23 s
+     - pass
+   * - Pipeline model
+     - 129,611
+     - 3,129,549
+     - 33 s
+     - pass
+   * - Message model, four records, not in ``make model``
+     - 14,123,157
+     - 49,362,463
+     - 604 s
+     - pass, over the time limit
+   * - Pipeline model, four records, not in ``make model``
+     - 1,026,975
+     - 26,248,169
+     - 331 s
+     - pass, over the time limit
+   * - Message model, hold released at the last W beat
+     - stops at the error
+     - trace of 24 steps
+     - under 1 s
+     - fails as intended, record applied out of order
+   * - Pipeline model, skid rule off
+     - stops at the error
+     - trace of 7 cycles
+     - under 1 s
+     - fails as intended, lane reads an unwritten record
+
+The two failing runs are made by ``make model`` from the switches
+``HoldToResponse`` and ``SkidRule``, and their traces are kept in
+``model/counterexamples``. We also ran the pipeline model by hand with one
+rule broken at a time, and each was found in a trace of 20 cycles or fewer:
+without the result forward a record is applied to a stale word, an apply
+issued in the cycle of an R beat meets the beat at the write ports, and a
+write-back started before the last apply write leaves memory wrong. The
+message model with a single hold passes (104,421 states), so a full hold
+table stalls dispatch without deadlock. Both models also count cover points,
+among them a forwarded result, a full skid holding the table, two entries of
+one page and a drained page waiting for its hold, and every one is reached.
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+- An entry must not enter the drained-page queue while one of its writes
+  waits in the skid. In the trace a one-record batch is closed while other
+  lanes hold the banks. The entry drains and is handed out, and the pair read
+  wins the bank ahead of the skid seven cycles after the record arrived.
+- The hold must last until the write response. In the trace a page's second
+  drain goes to the same context as its first, and its read is performed
+  before the first drain's write.
+- Entries enter dispatch in the cycle after they drain. A hand-off from the
+  queue in the cycle of the drain is not assumed.
+- The table's batch mask never holds two batches (see Batch counting).
+- A forward from the result register alone is enough, given that a read in the
+  cycle of a write to the same row returns the old word.
+- The apply issue yields to an R beat in the cycle the beat is taken, since
+  the beat is written in the next cycle.
+
+Bench cases from the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample is reproduced at the ports by the testbench:
+
+- Skid (``ordering`` and ``short_batches``). Several full pages that hash to
+  one slice are sent back to back, so that its lanes read bucket pairs, and
+  are followed at once by a one-flit batch with one fetch record to another
+  page of that slice. The fetch must return the old word, and the word must
+  change by exactly that record.
+- Hold until the write response (``ordering``). A fetch add to word W of page
+  P in one batch is followed by a fetch add to W in the next batch. The bench
+  memory answers reads at once, and performs a write only when it returns its
+  response, some 300 cycles late. The second fetch must return the value
+  after the first add.
+- Forward and port schedule (``workload`` and ``backpressure``). Runs of
+  records to one word of one line, alone and interleaved with another word,
+  while R beats of other pages of the lane arrive, must give the same words
+  and fetch values as the reference model.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Resets, malformed records, credits, the reply gather and packets, and the
+  reuse of a batch slot.
+- More than one line per page. Several lines would exercise line order within
+  a page and line-by-line write-back, which the RTL does and the models do not.
+  The order of lines within a page is free at the ports.
+- Opcodes. Every record adds one, which is enough to see order and lost
+  updates.
+- The message model applies a page's records and issues its line write as
+  single steps. The cycle-level behaviour of the apply is in the pipeline
+  model only.
+- The pipeline model has one context. Dispatch with two or more contexts in
+  one cycle, and the hold comparison within a cycle, are in neither model.
+- A close marker drains every open entry of its batch in one cycle in the
+  model. The RTL drains one a cycle.
+- Both models passed with four records, but each took over five minutes, so
+  ``make model`` uses three.
+
+Floorplan
+---------
+
+The outline is 1.4:1, with two rows of three slices. The front row (south)
+holds ``u_slice1``, ``u_slice3`` and ``u_slice5``, and the back row
+``u_slice0``, ``u_slice2`` and ``u_slice4``, from west to east, so that each
+column carries two adjacent memory ports. The pin order and sides follow the
+requirements, section 4 (Floorplan).
+
+Slice outline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Area
+   * - ``fakeram_256x64``, 6 per slice
+     - 16.72 x 42.0 um
+     - 6 x 702 = 4,213 um2
+   * - ``fakeregfile_128x64``, 12 per slice
+     - 8.36 x 33.6 um
+     - 12 x 281 = 3,371 um2
+   * - Macros
+     -
+     - 7,584 um2
+
+We take the slice at about 160 x 147 um (23,520 um2) as an estimate. At 62%
+utilization, counted over cells and macros, it holds 14,580 um2, of which
+7,584 um2 are macros, which leaves about 7,000 um2 for about 55,000 cells, or
+0.13 um2 a cell. The trial synthesis replaces this estimate.
+
+Die
+~~~
+
+From south to north the die holds the south band, the front row, the
+horizontal channel, the back row and the north band.
+
+- South band, about 50 um: the port register slices, unpack, staging queues,
+  batch table, reply gather, and the fan-in of every bus into the south pin
+  order. It is the block's hardest routing. The base plan of 40 um is made
+  about 10 um taller for the back-row bus shift (see Memory buses).
+- Horizontal channel between the rows 14 um, vertical channels between the
+  columns 10 um.
+- North band about 20 um with the CSR block under the AHB-Lite pins.
+- About 10 um at the west and east edges for the clock, reset, scan and flag
+  pins, and about 2 um at the north and south edges.
+
+With the 40 um band this gives 3 x 160 + 2 x 10 + 2 x 10 = 520 um by
+4 + 40 + 147 + 14 + 147 + 20 = 372 um, which is 1.40:1. The taller band adds
+10 um of height, so the slices are reshaped at equal area to keep 1.4:1: with
+slice width w, the width is 3w + 40 and the height 88 + 2 x 23,520 / w. The
+ratio is 1.4 at w = 163 um, a slice of about 163 x 145 um and a die of about
+528 x 377 um. These figures are estimates until the trial synthesis.
+
+Memory buses
+~~~~~~~~~~~~
+
+Each slice has its memory pins in a window of about 65 um centred on its south
+edge, in the interleaved order, with record pins on one side and reply and
+control pins on the other. The requirements, section 5 (Risks), name the
+crossing of the back-row buses as the main routing risk.
+
+- A back-row bus runs straight south on M7 over the front-row slice, which
+  routes only up to M6, and makes its westward shift of about half a window in
+  the south band into the even port of its column.
+- A front-row bus shifts east in the south band into the odd port.
+- The unpack broadcasts the records along the band to the staging queues.
+
+The bus shift is not made in the horizontal channel. A port of about 680 wires
+in a 65 um window is 10.5 wires per um, so a shift of half a window puts about
+340 wires through one cut across the channel. A 10 um channel has about 208 M4
+and 156 M6 tracks, 364 in all, so the shift would fill it to 93% before power,
+clock and the channel's own signals, and the revised outline leaves only
+10 um. This is why the band grows by 10 um in the base outline. The band's cut
+densities are judged at the first top-level global route, and the band grows
+further if it overflows.
+
+Pins
+~~~~
+
+The south edge carries, from west to east: the receive stream, memory ports 0
+to 5 with read and write data interleaved by byte lane, then the reply stream.
+That is 531 pins per stream and 696 per memory port, 5,238 in all over the
+south edge, placed on M5 and M7. AHB-Lite is on the north edge, clocks, resets
+and scan on the west, interrupts and error flags on the east.
+
+Every west and east pin sits below 0.9 x 0.96 of the base height, less one pin
+pitch, so that it is also outside the northern tenth of the revised outline.
+For a base height of 377 um the bound is 325.7 um less one pitch. The
+floorplan check applies this bound to both outlines.
+
+Revised outline
+~~~~~~~~~~~~~~~
+
+As the requirements, section 6 (Outline change), set out, the revised outline
+gives up a strip of 4% of the height along the north edge, about 15 um. The
+slice databases and the RTL stay as they are, and only the top is re-placed,
+re-buffered and re-routed.
+
+- The back row moves 4 um south, so the horizontal channel becomes 10 um.
+- The north band gives up the remaining 11 um.
+- The north pins move down with the edge and keep their order.
+- The south, east and west pins and the front row keep their exact positions.
+
+Since the back-row buses make their shift in the south band, the 10 um channel
+carries no bus shift.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty
+     - Serves
+   * - ``core_clk``
+     - 952 ps (1.05 GHz)
+     - 30 ps setup, 8 ps hold
+     - everything except the CSR block
+   * - ``fabric_clk``
+     - 2 ns (500 MHz)
+     - 60 ps setup
+     - the CSR block, ``irq`` and the flags
+
+The two clocks are asynchronous. Setup is checked at SS (0.63 V, 100 C) and
+hold also at FF, with 5% OCV. There are two modes: ``func``, and ``shift``
+with both clocks at 10 ns and ``scan_en`` at 1. The port budgets of the
+requirements, section 3 (Targets), apply in ``func`` only, counted from the
+mean clock arrival at the port registers.
+
+``core_clk`` enters on the west. The top builds one tree for its own flops and
+the six slice clock pins, balanced to the slices' internal insertion delay.
+Clock gates are ASAP7 ICG cells with their test enable on ``scan_en``, one for
+each lane context, each queue and each register group.
+
+Every crossing between the domains sits behind a synchronizer wrapper:
+
+- Configuration reaches the core as one word over a request and acknowledge
+  handshake with held data.
+- A counter read asks the core for a snapshot by the same handshake.
+- Error events and the core's ``configuration needed`` level reach the fabric
+  through two-flop synchronizers.
+
+The transfer data register is not reset by ``fabric_rst_n`` and loads only
+while the request and the synchronized acknowledge are both low. A fabric
+reset during a transfer then cannot change the word that the core captures.
+
+Resets
+------
+
+What a reset of each domain alone does is specified in the interface
+specification, section Resets. The implementation follows these rules:
+
+- ``core_rst_n`` is asserted asynchronously, released through a two-flop
+  synchronizer and used as a synchronous reset. ``fabric_rst_n`` is HRESETn,
+  already synchronous to ``fabric_clk``, and is used directly.
+- Each domain's reset is ORed into the enable of every clock gate of that
+  domain, so every gated group is clocked throughout its reset.
+- The core keeps a ``configuration needed`` level instead of sending its reset
+  state across. The core reset sets it, only a completed configuration load
+  clears it, and the CSR starts a transfer whenever it sees the level set and
+  no transfer is open. A core released before the fabric therefore still gets
+  its configuration once the fabric leaves reset.
+- The core holds ``rx_tready`` low and issues no memory request from the first
+  edge of its reset until a configuration has been loaded.
+- ``core_rst_n`` must also reset the memory side and the stream peers, which
+  must discard every open transfer before it is released. This is an
+  integration requirement. A response to a request from before the reset
+  would otherwise reach a context or hold that now serves another page.
+
+Power
+-----
+
+Static IR drop is held to 3% of the supply per rail, as the requirements,
+section 3 (Targets), demand. The drops of the two levels add, so the budget is
+shared between them, with 1% inside a slice and 2% in the top.
+
+- Slice: M1 and M2 rails, M5 and M6 straps, supply pins on M6. Macro grids
+  join the SRAMs' M4 pins.
+- Top: the same in the bands and channels, sparse M7 straps landing on the
+  slices' M6 pins, and an M8 and M9 mesh. Feed points are the bumps, VDD and
+  VSS in a staggered array at 50 um per rail, each under a 16 um landing on
+  M9.
+
+The SRAMs count 3.0 mW for each ``fakeram_256x64`` and 2.2 mW for each
+``fakeregfile_128x64``, so a slice's macros draw 6 x 3.0 + 12 x 2.2 = 44.4 mW.
+With its logic a slice draws about 60 to 75 mW, and the die about 2.2 W/mm2.
+These are estimates until the workload run gives the activity.
+
+Scan and test
+-------------
+
+Every flop except those of the reset synchronizers is a scan flop. The kit's
+scan flop has only an inverted output, so chains invert. Functional flops use
+synchronous reset because no ASAP7 scan flop has an asynchronous one, and
+``scan_mode`` bypasses each reset synchronizer.
+
+Chains hold at most about 1,000 flops of one clock domain each and are
+stitched by location. Each slice has 8 chains on its own ports, so a slice can
+hold about 8,000 scan flops. The top brings the 48 slice chains and its own 15
+core chains and one fabric chain to the west edge, 64 in all, numbered as in
+the interface specification, section Scan.
+
+Timing
+------
+
+SLVT cells are at most 25% of the cells. They go first to the two
+single-cycle loops named in the requirements, section 5 (Risks):
+
+- each lane's apply path: 64-bit add or compare, operation select and the
+  forward mux back into the ALU input
+- the open-page table's match and allocate: 16-entry page compare, allocation
+  and count update
+
+Every other path, including each top-to-slice wire, runs from a flop to a
+flop and is expected to close at LVT.
