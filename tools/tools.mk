@@ -45,3 +45,33 @@ $(SLICE_DIR)/views/rae_slice.sdc: constraints/rae_slice.sdc
 
 $(SLICE_DIR)/views/rae_slice_%.lib: $(SLICE_DIR)/placed.odb $(SLICE_DIR)/views/rae_slice.sdc flow/slice/views.tcl flow/common/libraries.tcl
 	BUILD_DIR=$(SLICE_DIR) CORNER=$* $(LAYPNR) -log $(SLICE_DIR)/views_$*.log flow/slice/views.tcl > /dev/null
+
+# TOP LAYOUT
+TOP_DIR   := build/rae_top/layout
+SLICE_LEF ?= build/rae_slice/views/rae_slice.lef
+TOP_ENV    = TOP_BUILD=$(TOP_DIR) TOP_NETLIST=build/rae_top/synth/rae_top.v TOP_SDC=constraints/rae_top.sdc \
+	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
+CELL_LEFS  = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(TOP_DIR)/floorplan.odb: build/rae_top/synth/rae_top.v $(SLICE_LEF) constraints/rae_top.sdc \
+		flow/top/read_design.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
+	mkdir -p $(@D)
+	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/floorplan.log flow/top/floorplan.tcl > /dev/null
+
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/place.log flow/top/place.tcl > /dev/null
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/placed.odb flow/top/groute.tcl
+	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/groute.log flow/top/groute.tcl > /dev/null
+
+$(TOP_DIR)/cut_counts.csv: $(TOP_DIR)/groute.odb scripts/cut_counts.py
+	python3 scripts/cut_counts.py --def $(TOP_DIR)/groute.def --guide $(TOP_DIR)/groute.guide \
+		--slice-lef $(SLICE_LEF) --csv $@ --map $(TOP_DIR)/congestion.png
+
+$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) IMAGE_DEF=$(TOP_DIR)/placed.def IMAGE_FILE=$@ \
+		$(OPENROAD) flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+
+CHECK_TOP_FLOORPLAN = python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/placed.def \
+	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --lef $(SLICE_LEF) \
+	--flow flow/top/floorplan.tcl --flow flow/top/groute.tcl
