@@ -1,4 +1,5 @@
 include tools/tools.mk
+include model/model.mk
 
 .PHONY: synth-slice floorplan-slice place-slice slice-views synth-top floorplan-top place-top
 
@@ -10,7 +11,6 @@ slice-views: build/rae_slice/views/rae_slice_slow.lib build/rae_slice/views/rae_
 
 # TOP
 synth-top: build/rae_top/synth/rae_top.v
-floorplan-top:
-	@echo "floorplan-top: no top floorplan script yet" >&2; exit 1
-place-top:
-	@echo "place-top: no top placement script yet" >&2; exit 1
+floorplan-top: $(TOP_DIR)/floorplan.odb
+place-top: $(TOP_DIR)/placed.odb $(TOP_DIR)/cut_counts.csv $(TOP_DIR)/placed.png
+	$(CHECK_TOP_FLOORPLAN)

@@ -1,0 +1,62 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails and M5/M6 straps serve the bands and channels. The slices block
+# M1 to M6, so only the M7 straps cross them, landing on their M6 pins, and
+# the M8/M9 mesh carries the current from the bumps.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 23.12 -starts_with POWER \
+  -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Both cut pitches keep the via arrays inside the deck's spacing rules,
+# which the default arrays break above M6.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SLICE GRIDS
+define_pdn_grid -name slices -macro -cells {rae_slice} -voltage_domains CORE -halo 2.0
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# BUMP LANDINGS
+# Bumps sit at 50 um per rail, VDD and VSS staggered by 25 um in both
+# directions, each over one M9 strap of its net. A 16 um square of M9 is
+# drawn under each, and its centre is listed as a feed point.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set landing [ord::microns_to_dbu 16.0]
+set m9 [[[ord::get_db] getTech] findLayer M9]
+set sources_file [file join $::env(TOP_BUILD) power_sources.toml]
+file mkdir $::env(TOP_BUILD)
+set sources [open $sources_file w]
+foreach {net_name first} {VDD 25.0 VSS 50.0} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set points {}
+  for {set y $first} {$y + 8.0 < [ord::dbu_to_microns [$die yMax]]} {set y [expr {$y + 50.0}]} {
+    for {set x $first} {$x + 8.0 < [ord::dbu_to_microns [$die xMax]]} {set x [expr {$x + 50.0}]} {
+      set cx [ord::microns_to_dbu $x]
+      set cy [ord::microns_to_dbu $y]
+      odb::dbSBox_create $swire $m9 [expr {$cx - $landing / 2}] [expr {$cy - $landing / 2}] \
+        [expr {$cx + $landing / 2}] [expr {$cy + $landing / 2}] STRIPE
+      lappend points [format {["M9", %.3f, %.3f]} $x $y]
+    }
+  }
+  puts $sources "sources.$net_name = \[[join $points {, }]\]"
+  puts "$net_name: [llength $points] bumps"
+}
+close $sources

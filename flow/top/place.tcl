@@ -1,0 +1,187 @@
+set top_dir [file dirname [info script]]
+set out_dir $::env(TOP_BUILD)
+set stage_db $out_dir/floorplan.odb
+source $top_dir/read_design.tcl
+source $platform/setRC.tcl
+
+# Long wires at the top run on M6 and M7, over the bands and the slices, so
+# estimates take those layers' values instead of the platform's average.
+# With the average, repair put thousands of repeaters on the wires to the
+# back row, and legalization pushed them into the front row's channels.
+set_wire_rc -signal -layers {M6 M7}
+
+set block [ord::get_db_block]
+set common_dir [file normalize $top_dir/../common]
+
+# SCAN SWAP
+source $common_dir/scan_swap.tcl
+scan_swap scan_en
+
+# GUIDES
+# Band height and pin spans are read back from the floorplan, so the
+# regions follow any change of slice size or pin order.
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+set core [$block getCoreArea]
+set band_top [$core yMax]
+set back_top [$core yMin]
+set column_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set band_top [expr {min($band_top, [$box yMin])}]
+  set back_top [expr {max($back_top, [$box yMax])}]
+  regexp {(\d)$} [$inst getName] -> index
+  dict set column_spans [expr {$index / 2}] [list [$box xMin] [$box xMax]]
+}
+
+proc pin_span {pattern} {
+  upvar block block
+  set xs {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp $pattern [$bterm getName]]} {
+      foreach bpin [$bterm getBPins] {
+        lappend xs [[$bpin getBBox] xMin]
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+proc named {pattern} {
+  upvar block block
+  return [lmap inst [$block getInsts] {
+    expr {[regexp $pattern [$inst getName]] ? $inst : [continue]}}]
+}
+
+proc guide {name x_low y_low x_high y_high insts} {
+  upvar block block
+  if {![llength $insts]} {
+    error "guide $name holds no instance"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts [format "guide %-10s %5d cells in (%.1f %.1f) (%.1f %.1f)" $name [llength $insts] \
+    [microns $x_low] [microns $y_low] [microns $x_high] [microns $y_high]]
+}
+
+# The placer keeps every other cell out of a region, so the band is
+# split in three. Register slices of the south ports take its lower quarter
+# under their own pins, 8 um wider each side, so that each port flop sits
+# within a few tens of microns of its pin. The staging queues take the upper
+# fifth, and the middle is left to the unpack, batch table and gather, which
+# hold about half of the band's cell area and would otherwise spill into the
+# channels.
+set band_height [expr {$band_top - [$core yMin]}]
+set port_top [expr {[$core yMin] + round(0.25 * $band_height)}]
+set queue_low [expr {[$core yMin] + round(0.8 * $band_height)}]
+set reach [dbu 8.0]
+set port_groups [list rx_ {^u_rx_slice\.} rpl_ {^u_rpl_slice\.}]
+for {set port 0} {$port < 6} {incr port} {
+  lappend port_groups mem${port}_ "^u_mem_port${port}\\."
+}
+foreach {prefix pattern} $port_groups {
+  lassign [pin_span "^$prefix"] x_low x_high
+  guide ${prefix}ports [expr {max([$core xMin], $x_low - $reach)}] [$core yMin] \
+    [expr {min([$core xMax], $x_high + $reach)}] $port_top [named $pattern]
+}
+
+# Each staging queue takes a strip under its slice's record pins, 40 um
+# wider each side. The two slices of a column have their record pins at the
+# same x, so the front-row queue takes the lower strip and the back-row
+# queue the upper one. Instance names keep the escaped brackets of the
+# generate loop.
+set strip [expr {($band_top - $queue_low) / 2}]
+for {set slice 0} {$slice < 6} {incr slice} {
+  set xs {}
+  foreach iterm [[$block findInst u_slice$slice] getITerms] {
+    if {[regexp {^in_(entry|valid)} [[$iterm getMTerm] getName]]} {
+      lappend xs [[$iterm getBBox] xMin]
+    }
+  }
+  set x_low [expr {max([$core xMin], [tcl::mathfunc::min {*}$xs] - [dbu 40.0])}]
+  set x_high [expr {[tcl::mathfunc::max {*}$xs] + [dbu 40.0]}]
+  set y_low [expr {$slice % 2 ? $queue_low : $queue_low + $strip}]
+  guide queue_$slice $x_low $y_low $x_high [expr {$y_low + $strip}] \
+    [named "^g_queue\\\\?\\\[$slice\\\\?\\\]\\.u_queue\\."]
+}
+
+# The CSR block sits in the north band under the AHB pins.
+lassign [pin_span {^ahb_}] x_low x_high
+guide csr [expr {$x_low - [dbu 20.0]}] $back_top [expr {$x_high + [dbu 20.0]}] [$core yMax] \
+  [named {^u_csr\.}]
+
+# FRONT-ROW CHANNELS
+# A wire from the band to a back-row pin runs north on M7 over the front-row
+# slice. A repeater in a vertical channel of the front row pulls the wire into
+# that channel, which then overflows, so soft blockages keep the placer's
+# cells and buffers out of these two channels.
+set front {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $band_top} {
+    lappend front [list [[$inst getBBox] xMin] [$inst getBBox]]
+  }
+}
+set front [lmap entry [lsort -integer -index 0 $front] {lindex $entry 1}]
+foreach west [lrange $front 0 end-1] east [lrange $front 1 end] {
+  set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+  $blockage setSoft
+}
+
+# GLOBAL PLACEMENT
+# The top's cells fill well under a third of the band's rows, so a low
+# target density spreads the logic along the band instead of heaping it at
+# the pins.
+global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pad_right 1
+
+# SCAN STITCH
+source $common_dir/scan_stitch.tcl
+scan_stitch {{core_clk 48 15} {fabric_clk 63 1}}
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+
+# Repair puts the slew buffers of the wires to the back row halfway along
+# them, over a front-row slice, and legalization would then heap them in the
+# front row's channels. Each cell left beside the front row goes down to the
+# top of the band instead, where it drives the wire's run over the slice.
+set front_top [[lindex $front 0] yMax]
+set site [[lindex [$block getRows] 0] getSite]
+set band_row [expr {$band_top - 2 * [$site getHeight]}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y >= $band_top && $y < $front_top} {
+    $inst setLocation $x $band_row
+    incr moved
+  }
+}
+puts "moved $moved cells from beside the front row into the band"
+detailed_placement
+check_placement
+
+# REPORT
+report_design_area
+report_wns
+report_tns
+report_worst_slack -max
+
+# SAVE
+write_db $out_dir/placed.odb
+write_def $out_dir/placed.def
