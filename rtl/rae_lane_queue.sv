@@ -1,0 +1,67 @@
+// Two-entry queue with clock-gated storage, pushed only when the count allows.
+module rae_lane_queue #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  output logic [1:0]       count
+);
+
+  logic             head;
+  logic             tail;
+  logic [1:0]       entry_clk;
+  logic [WIDTH-1:0] entry_data [2];
+
+  // STORAGE
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic [WIDTH-1:0] stored;
+
+    rae_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push && tail == 1'(e)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      stored <= push_data;
+    end
+
+    assign entry_data[e] = stored;
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head  <= 1'b0;
+      tail  <= 1'b0;
+      count <= 2'd0;
+    end else begin
+      if (push) begin
+        tail <= !tail;
+      end
+      if (pop) begin
+        head <= !head;
+      end
+      count <= count + 2'(push) - 2'(pop);
+    end
+  end
+
+  assign out_valid = count != 2'd0;
+  assign out_data  = entry_data[head];
+
+  // OVERFLOW
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && count == 2'd2 && !pop));
+      assert (!(pop && count == 2'd0));
+    end
+  end
+
+endmodule
