@@ -45,9 +45,9 @@ Scan
    * - ``scan_mode``
      - in
      - Test mode. Bypasses the reset synchronizers. Held at 0 in functional mode.
-   * - ``scan_in[63:0]``, ``scan_out[63:0]``
+   * - ``scan_in[263:0]``, ``scan_out[263:0]``
      - in, out
-     - Scan chains. Bits 8k to 8k+7 belong to slice k, bits 48 to 62 to the top's core domain, bit 63 to the fabric domain.
+     - Scan chains. Bits 40k to 40k+39 belong to slice k, bits 240 to 262 to the top's core domain, bit 263 to the fabric domain.
 
 Chains invert, because the kit's scan flop has only an inverted output.
 
@@ -67,7 +67,7 @@ AXI4-Stream slave on ``core_clk``.
      - Four records. Record i is ``rx_tdata[128*i+127:128*i]``, and record 0 is the oldest.
    * - ``rx_tvalid``, ``rx_tready``
      - in, out
-     - Handshake. ``rx_tready`` is driven from a register.
+     - Handshake. ``rx_tready`` is the AND of two registers and the synchronized core reset.
    * - ``rx_tlast``
      - in
      - Last flit of a batch.
@@ -399,9 +399,12 @@ Core reset alone
 - Every core register returns to its reset value: queues, tables, lane
   contexts, batch slots and counters are emptied. Records and replies in flight
   are lost, and no reply is sent for an open batch.
-- ``rx_tready`` is low, no memory request is issued and ``rpl_tvalid`` is low
-  from the first ``core_clk`` edge of the reset until the configuration has
-  been loaded after it.
+- ``core_rst_n`` must stay low for at least eight ``core_clk`` cycles.
+- ``rx_tready`` is low from the first ``core_clk`` edge of the reset until the
+  configuration has been loaded after it. The reset reaches the other units
+  through four register stages, so ``rpl_tvalid`` and the memory ports' valid
+  and ready outputs are low from the fourth edge of the reset on, and no
+  memory request or reply is started until the configuration has been loaded.
 - The peers of the core's streams and memory ports must be reset with
   ``core_rst_n`` and must discard every open transfer before it is released.
   A read or write response that belongs to a request from before the reset

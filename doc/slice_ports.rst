@@ -15,13 +15,13 @@ registered inside the slice, so a top-to-slice path is one flop-to-flop wire.
      - Core clock.
    * - ``core_rst_n``
      - in
-     - Synchronous reset, active low, from the top's reset synchronizer.
+     - Synchronous reset, active low, from the top's reset distribution. The slice applies it three cycles after the pin.
    * - ``scan_en``, ``scan_mode``
      - in
      - Scan shift enable and test mode.
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - in, out
-     - Eight scan chains.
+     - Forty scan chains of at most about 900 flops each.
    * - ``in_valid[1:0]``, ``in_entry[231:0]``
      - in
      - Up to two entries a cycle from the top's staging queue. Entry 0 is ``in_entry[115:0]`` and is the older. An entry is a record or a close marker in the ``entry_t`` format of ``rae_pkg``.
@@ -45,7 +45,7 @@ registered inside the slice, so a top-to-slice path is one flop-to-flop wire.
      - One pulse for each line read issued, line write issued and error response.
    * - ``mem_*``
      - AXI4
-     - The slice's memory port, with the signals of ``memK_`` at the top.
+     - The slice's memory port, with the signals of ``memK_`` at the top except the fixed burst fields (``arlen``, ``arsize``, ``arburst``, ``awlen``, ``awsize``, ``awburst``, ``wstrb``), which the top drives as constants.
 
 Entry format (``rae_pkg::entry_t``, 116 bits, most significant first):
 ``marker``, ``batch[3:0]``, ``page[27:0]``, ``word[8:0]``, ``opcode[3:0]``,

@@ -40,9 +40,6 @@ module rae_mem_arb #(
   input  logic                  mem_arready,
   output logic [39:0]           mem_araddr,
   output logic [3:0]            mem_arid,
-  output logic [7:0]            mem_arlen,
-  output logic [2:0]            mem_arsize,
-  output logic [1:0]            mem_arburst,
   output logic [3:0]            mem_arcache,
   output logic [2:0]            mem_arprot,
   input  logic                  mem_rvalid,
@@ -55,15 +52,11 @@ module rae_mem_arb #(
   input  logic                  mem_awready,
   output logic [39:0]           mem_awaddr,
   output logic [3:0]            mem_awid,
-  output logic [7:0]            mem_awlen,
-  output logic [2:0]            mem_awsize,
-  output logic [1:0]            mem_awburst,
   output logic [3:0]            mem_awcache,
   output logic [2:0]            mem_awprot,
   output logic                  mem_wvalid,
   input  logic                  mem_wready,
   output logic [255:0]          mem_wdata,
-  output logic [31:0]           mem_wstrb,
   output logic                  mem_wlast,
   input  logic                  mem_bvalid,
   output logic                  mem_bready,
@@ -78,15 +71,6 @@ module rae_mem_arb #(
   localparam int W_W         = 256 + 1;
   localparam int R_W         = 4 + 256 + 2 + 1;
   localparam int B_W         = 4 + 2;
-
-  // Every line is two beats of 32 bytes in one INCR burst with all strobes set
-  assign mem_arlen   = 8'd1;
-  assign mem_arsize  = 3'd5;
-  assign mem_arburst = 2'b01;
-  assign mem_awlen   = 8'd1;
-  assign mem_awsize  = 3'd5;
-  assign mem_awburst = 2'b01;
-  assign mem_wstrb   = '1;
 
   // AR ARBITRATION
   logic [LANES-1:0] ar_grant;

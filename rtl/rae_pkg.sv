@@ -39,6 +39,11 @@ package rae_pkg;
 
   localparam int ENTRY_W = $bits(entry_t);
 
+  // SCAN CHAINS
+  localparam int SLICE_CHAINS    = 40;
+  localparam int TOP_CORE_CHAINS = 23;
+  localparam int SCAN_W          = SLICES * SLICE_CHAINS + TOP_CORE_CHAINS + 1;
+
   // AXI
   localparam int AXI_ADDR_W = 40;
   localparam int AXI_DATA_W = 256;

@@ -10,8 +10,8 @@ module rae_slice
   // SCAN
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [SLICE_CHAINS-1:0] scan_in,
+  output logic [SLICE_CHAINS-1:0] scan_out,
 
   // ENTRIES
   input  logic [1:0]   in_valid,
@@ -40,9 +40,6 @@ module rae_slice
   input  logic         mem_arready,
   output logic [39:0]  mem_araddr,
   output logic [3:0]   mem_arid,
-  output logic [7:0]   mem_arlen,
-  output logic [2:0]   mem_arsize,
-  output logic [1:0]   mem_arburst,
   output logic [3:0]   mem_arcache,
   output logic [2:0]   mem_arprot,
   input  logic         mem_rvalid,
@@ -55,15 +52,11 @@ module rae_slice
   input  logic         mem_awready,
   output logic [39:0]  mem_awaddr,
   output logic [3:0]   mem_awid,
-  output logic [7:0]   mem_awlen,
-  output logic [2:0]   mem_awsize,
-  output logic [1:0]   mem_awburst,
   output logic [3:0]   mem_awcache,
   output logic [2:0]   mem_awprot,
   output logic         mem_wvalid,
   input  logic         mem_wready,
   output logic [255:0] mem_wdata,
-  output logic [31:0]  mem_wstrb,
   output logic         mem_wlast,
   input  logic         mem_bvalid,
   output logic         mem_bready,
@@ -76,7 +69,7 @@ module rae_slice
   assign scan_out = '0;
 
   // verilator lint_off UNUSEDSIGNAL
-  logic [8:0] scan_unused;   // scan_mode and scan_in only reach the chains made in layout
+  logic [SLICE_CHAINS:0] scan_unused;   // scan_mode and scan_in only reach the chains made in layout
   // verilator lint_on UNUSEDSIGNAL
 
   assign scan_unused = {scan_mode, scan_in};
@@ -416,9 +409,6 @@ module rae_slice
     .mem_arready   (mem_arready),
     .mem_araddr    (mem_araddr),
     .mem_arid      (mem_arid),
-    .mem_arlen     (mem_arlen),
-    .mem_arsize    (mem_arsize),
-    .mem_arburst   (mem_arburst),
     .mem_arcache   (mem_arcache),
     .mem_arprot    (mem_arprot),
     .mem_rvalid    (mem_rvalid),
@@ -431,15 +421,11 @@ module rae_slice
     .mem_awready   (mem_awready),
     .mem_awaddr    (mem_awaddr),
     .mem_awid      (mem_awid),
-    .mem_awlen     (mem_awlen),
-    .mem_awsize    (mem_awsize),
-    .mem_awburst   (mem_awburst),
     .mem_awcache   (mem_awcache),
     .mem_awprot    (mem_awprot),
     .mem_wvalid    (mem_wvalid),
     .mem_wready    (mem_wready),
     .mem_wdata     (mem_wdata),
-    .mem_wstrb     (mem_wstrb),
     .mem_wlast     (mem_wlast),
     .mem_bvalid    (mem_bvalid),
     .mem_bready    (mem_bready),

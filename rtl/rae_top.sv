@@ -12,9 +12,9 @@ module rae_top
   input  logic           scan_mode,
   // The top's own chain inputs are stitched in layout.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0]    scan_in,
+  input  logic [SCAN_W-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [63:0]    scan_out,
+  output logic [SCAN_W-1:0] scan_out,
 
   // Receive stream
   input  logic [511:0]   rx_tdata,
@@ -268,6 +268,33 @@ module rae_top
     .rst_n_sync (core_reset_n)
   );
 
+  // RESET DISTRIBUTION
+  // The slices apply their reset three cycles after their pin, so the top's units
+  // take theirs three stages after the slices' pin too. Both sides then enter and
+  // leave reset on the same edge, and no stale slice request meets a live port.
+  localparam int RESET_RX      = 0;
+  localparam int RESET_UNPACK  = 1;
+  localparam int RESET_TABLE   = 2;
+  localparam int RESET_GATHER  = 3;
+  localparam int RESET_RPL     = 4;
+  localparam int RESET_EVENTS  = 5;
+  localparam int RESET_CONFIG  = 6;
+  localparam int RESET_MEM0    = 7;
+  localparam int RESET_QUEUE0  = RESET_MEM0 + SLICES;
+  localparam int RESET_UNITS   = RESET_QUEUE0 + SLICES;
+
+  logic                   reset_slice_n;
+  logic                   reset_stage1_n;
+  logic                   reset_stage2_n;
+  logic [RESET_UNITS-1:0] reset_unit_n;   // one register for each unit, placed beside it
+
+  always_ff @(posedge core_clk) begin
+    reset_slice_n  <= core_reset_n;
+    reset_stage1_n <= reset_slice_n;
+    reset_stage2_n <= reset_stage1_n;
+    reset_unit_n   <= {RESET_UNITS{reset_stage2_n}};
+  end
+
   // RECEIVE REGISTER SLICE
   logic         core_ready;
   logic         rx_in_ready;
@@ -277,13 +304,14 @@ module rae_top
   logic         flit_last;
   logic [15:0]  flit_user;
 
-  assign rx_tready = rx_in_ready & core_ready;
+  // The synchronized reset closes the receive port at once, ahead of the distributed unit resets
+  assign rx_tready = rx_in_ready & core_ready & core_reset_n;
 
   rae_reg_slice #(
     .WIDTH (529)
   ) u_rx_slice (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (reset_unit_n[RESET_RX]),
     .scan_en   (scan_en),
     .in_valid  (rx_tvalid & core_ready),
     .in_ready  (rx_in_ready),
@@ -318,7 +346,7 @@ module rae_top
 
   rae_rx_unpack u_rx_unpack (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (reset_unit_n[RESET_UNPACK]),
     .scan_en          (scan_en),
     .flit_valid       (flit_valid),
     .flit_ready       (flit_ready),
@@ -356,7 +384,7 @@ module rae_top
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
     rae_staging_queue u_queue (
       .clk         (core_clk),
-      .rst_n       (core_reset_n),
+      .rst_n       (reset_unit_n[RESET_QUEUE0 + slice]),
       .scan_en     (scan_en),
       .write_valid (queue_write[slice]),
       .write_entry (queue_entry),
@@ -384,7 +412,7 @@ module rae_top
 
   rae_batch_table u_batch_table (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (reset_unit_n[RESET_TABLE]),
     .scan_en          (scan_en),
     .free_valid       (free_valid),
     .free_batch       (free_batch),
@@ -428,7 +456,7 @@ module rae_top
 
   rae_reply_gather u_reply_gather (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (reset_unit_n[RESET_GATHER]),
     .scan_en          (scan_en),
     .complete_valid   (complete_valid),
     .complete_batch   (complete_batch),
@@ -457,7 +485,7 @@ module rae_top
     .WIDTH (529)
   ) u_rpl_slice (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (reset_unit_n[RESET_RPL]),
     .scan_en   (scan_en),
     .in_valid  (reply_valid),
     .in_ready  (reply_ready),
@@ -473,7 +501,7 @@ module rae_top
   logic reply_packet_sent;
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_unit_n[RESET_EVENTS]) begin
       flit_accepted     <= 1'b0;
       reply_flit_sent   <= 1'b0;
       reply_packet_sent <= 1'b0;
@@ -504,7 +532,7 @@ module rae_top
 
   rae_core_config u_core_config (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (reset_unit_n[RESET_CONFIG]),
     .scan_en           (scan_en),
     .config_req        (config_req),
     .config_data       (config_data),
@@ -590,7 +618,7 @@ module rae_top
 
   rae_top_mem_port u_mem_port0 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (reset_unit_n[RESET_MEM0 + 0]),
     .scan_en       (scan_en),
     .slice_arvalid (slice_arvalid[0]),
     .slice_arready (slice_arready[0]),
@@ -655,7 +683,7 @@ module rae_top
 
   rae_top_mem_port u_mem_port1 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (reset_unit_n[RESET_MEM0 + 1]),
     .scan_en       (scan_en),
     .slice_arvalid (slice_arvalid[1]),
     .slice_arready (slice_arready[1]),
@@ -720,7 +748,7 @@ module rae_top
 
   rae_top_mem_port u_mem_port2 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (reset_unit_n[RESET_MEM0 + 2]),
     .scan_en       (scan_en),
     .slice_arvalid (slice_arvalid[2]),
     .slice_arready (slice_arready[2]),
@@ -785,7 +813,7 @@ module rae_top
 
   rae_top_mem_port u_mem_port3 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (reset_unit_n[RESET_MEM0 + 3]),
     .scan_en       (scan_en),
     .slice_arvalid (slice_arvalid[3]),
     .slice_arready (slice_arready[3]),
@@ -850,7 +878,7 @@ module rae_top
 
   rae_top_mem_port u_mem_port4 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (reset_unit_n[RESET_MEM0 + 4]),
     .scan_en       (scan_en),
     .slice_arvalid (slice_arvalid[4]),
     .slice_arready (slice_arready[4]),
@@ -915,7 +943,7 @@ module rae_top
 
   rae_top_mem_port u_mem_port5 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (reset_unit_n[RESET_MEM0 + 5]),
     .scan_en       (scan_en),
     .slice_arvalid (slice_arvalid[5]),
     .slice_arready (slice_arready[5]),
@@ -981,11 +1009,11 @@ module rae_top
   // SLICES
   rae_slice u_slice0 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (reset_slice_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[7:0]),
-    .scan_out        (scan_out[7:0]),
+    .scan_in         (scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[0*SLICE_CHAINS +: SLICE_CHAINS]),
     .in_valid        (slice_in_valid[0]),
     .in_entry        (slice_in_entry[0]),
     .in_credit       (slice_in_credit[0]),
@@ -1032,11 +1060,11 @@ module rae_top
 
   rae_slice u_slice1 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (reset_slice_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[15:8]),
-    .scan_out        (scan_out[15:8]),
+    .scan_in         (scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[1*SLICE_CHAINS +: SLICE_CHAINS]),
     .in_valid        (slice_in_valid[1]),
     .in_entry        (slice_in_entry[1]),
     .in_credit       (slice_in_credit[1]),
@@ -1083,11 +1111,11 @@ module rae_top
 
   rae_slice u_slice2 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (reset_slice_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[23:16]),
-    .scan_out        (scan_out[23:16]),
+    .scan_in         (scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[2*SLICE_CHAINS +: SLICE_CHAINS]),
     .in_valid        (slice_in_valid[2]),
     .in_entry        (slice_in_entry[2]),
     .in_credit       (slice_in_credit[2]),
@@ -1134,11 +1162,11 @@ module rae_top
 
   rae_slice u_slice3 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (reset_slice_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[31:24]),
-    .scan_out        (scan_out[31:24]),
+    .scan_in         (scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[3*SLICE_CHAINS +: SLICE_CHAINS]),
     .in_valid        (slice_in_valid[3]),
     .in_entry        (slice_in_entry[3]),
     .in_credit       (slice_in_credit[3]),
@@ -1185,11 +1213,11 @@ module rae_top
 
   rae_slice u_slice4 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (reset_slice_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[39:32]),
-    .scan_out        (scan_out[39:32]),
+    .scan_in         (scan_in[4*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[4*SLICE_CHAINS +: SLICE_CHAINS]),
     .in_valid        (slice_in_valid[4]),
     .in_entry        (slice_in_entry[4]),
     .in_credit       (slice_in_credit[4]),
@@ -1236,11 +1264,11 @@ module rae_top
 
   rae_slice u_slice5 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (reset_slice_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[47:40]),
-    .scan_out        (scan_out[47:40]),
+    .scan_in         (scan_in[5*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out        (scan_out[5*SLICE_CHAINS +: SLICE_CHAINS]),
     .in_valid        (slice_in_valid[5]),
     .in_entry        (slice_in_entry[5]),
     .in_credit       (slice_in_credit[5]),
@@ -1286,6 +1314,6 @@ module rae_top
   );
 
   // The top's own chains are stitched in layout.
-  assign scan_out[63:48] = '0;
+  assign scan_out[SCAN_W-1:SLICES*SLICE_CHAINS] = '0;
 
 endmodule
