@@ -1,0 +1,113 @@
+{
+  "top": "rae_top",
+  "files": [
+    "rtl/rae_pkg.sv",
+    "rtl/rae_top_pkg.sv",
+    "rtl/rae_apply_alu.sv",
+    "rtl/rae_batch_count.sv",
+    "rtl/rae_batch_table.sv",
+    "rtl/rae_bucket_store.sv",
+    "rtl/rae_clock_gate.sv",
+    "rtl/rae_core_config.sv",
+    "rtl/rae_csr.sv",
+    "rtl/rae_dispatch.sv",
+    "rtl/rae_ingress_fifo.sv",
+    "rtl/rae_lane.sv",
+    "rtl/rae_lane_queue.sv",
+    "rtl/rae_lane_round_robin.sv",
+    "rtl/rae_mem_arb.sv",
+    "rtl/rae_page_table.sv",
+    "rtl/rae_reg_slice.sv",
+    "rtl/rae_regfile_128x64.sv",
+    "rtl/rae_reply_gather.sv",
+    "rtl/rae_reply_store.sv",
+    "rtl/rae_reset_sync.sv",
+    "rtl/rae_rr_arbiter.sv",
+    "rtl/rae_rx_unpack.sv",
+    "rtl/rae_skid_buffer.sv",
+    "rtl/rae_slice.sv",
+    "rtl/rae_slice_age_order.sv",
+    "rtl/rae_slice_oldest.sv",
+    "rtl/rae_sram_256x64.sv",
+    "rtl/rae_staging_queue.sv",
+    "rtl/rae_sync.sv",
+    "rtl/rae_top.sv",
+    "rtl/rae_top_mem_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "rae_tb",
+    "files": [
+      "tb/rae_tb_pkg.sv",
+      "tb/rae_scoreboard.sv",
+      "tb/rae_mem_model.sv",
+      "tb/rae_ahb_master.sv",
+      "tb/rae_rx_driver.sv",
+      "tb/rae_reply_checker.sv",
+      "tb/rae_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=short_batches",
+      "+test=ordering",
+      "+test=one_slice",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=csr",
+      "+test=case"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rae_ref.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "rae_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rae_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
