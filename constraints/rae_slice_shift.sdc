@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # MODE
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]     ;# the chains shift on every edge
+set_case_analysis 1 [get_ports scan_mode]   ;# test mode holds through the shift
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -20,8 +20,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # DRIVERS AND LOADS
+# A back-row slice's buses run about 220 um over the front-row slice on M7,
+# where the top can place no repeater. Each output therefore drives that wire
+# (32 fF) and the top's flop. The slow edge that the wire brings to an input
+# is timed at the top, through the slice view's tables by input slew.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [all_outputs]
+set_load 35 [all_outputs]
 
 # PORT DELAYS
 # Shift runs at 100 MHz, so every port gets a flat 3 ns outside the slice.

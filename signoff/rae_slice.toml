@@ -28,3 +28,21 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# The slice's own port budgets: every port is registered inside the slice, and
+# the top's wires between slices and the south band take the larger share.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 35
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 35

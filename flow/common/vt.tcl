@@ -63,7 +63,7 @@ proc vt_swap_loops {endpoint_patterns bound_pct {rounds 8} {path_count 4000}} {
             incr failing
             foreach pin [[$path_end path] pins] {
                 set inst [sta::sta_to_db_inst [$pin instance]]
-                if {$inst eq "NULL" || $inst eq ""} continue
+                if {$inst eq "NULL" || $inst eq "" || [$inst isDoNotTouch]} continue
                 set master_name [[$inst getMaster] getName]
                 if {[string match *_ASAP7_75t_L $master_name]} {
                     dict set candidates $inst $master_name

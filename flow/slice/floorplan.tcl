@@ -222,14 +222,13 @@ set strap_keepout [strap_spans M5]
 set memory_pins {}
 foreach channel_name {ar aw} {
     lappend memory_pins mem_${channel_name}valid mem_${channel_name}ready
-    foreach {field width} {addr 40 id 4 len 8 size 3 burst 2 cache 4 prot 3} {
+    foreach {field width} {addr 40 id 4 cache 4 prot 3} {
         lappend memory_pins {*}[bits mem_${channel_name}$field 0 [expr {$width - 1}]]
     }
 }
 for {set lane 0} {$lane < 32} {incr lane} {
     lappend memory_pins {*}[bits mem_rdata [expr {8 * $lane}] [expr {8 * $lane + 7}]]
     lappend memory_pins {*}[bits mem_wdata [expr {8 * $lane}] [expr {8 * $lane + 7}]]
-    lappend memory_pins "mem_wstrb\[$lane\]"
 }
 lappend memory_pins mem_rvalid mem_rready mem_rlast {*}[bits mem_rid 0 3] {*}[bits mem_rresp 0 1]
 lappend memory_pins mem_wvalid mem_wready mem_wlast
@@ -252,10 +251,14 @@ set east_pins [list gather_valid {*}[bits gather_addr 0 8] gather_rvalid {*}[bit
 place_south $east_pins [expr {$window_end + 4.0}] 3
 
 # clock, reset and scan on the west edge, level with the gap between the
-# bucket store and the line buffers, with the clock in the middle
-set west_pins [list {*}[bits scan_in 0 7] scan_en scan_mode core_rst_n core_clk {*}[bits scan_out 0 7]]
+# bucket store and the line buffers, with the clock in the middle and chain 0
+# lowest, as the chains are stitched from south to north
+set chains [llength [get_ports {scan_in[*]}]]
+set west_pins [list {*}[bits scan_in 0 [expr {$chains - 1}]] scan_en scan_mode core_rst_n core_clk \
+    {*}[bits scan_out 0 [expr {$chains - 1}]]]
+set side_pitch 8
 set gap_middle [expr {($store_bottom + $ram_height + $core_top - 2 * $regfile_height) / 2}]
-place_side $west_pins west [expr {$gap_middle - 10 * 0.048 * [llength $west_pins] / 2}] 10
+place_side $west_pins west [expr {$gap_middle - $side_pitch * 0.048 * [llength $west_pins] / 2}] $side_pitch
 
 # SAVE
 file mkdir $build_dir/views
