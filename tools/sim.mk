@@ -1,0 +1,44 @@
+# BENCH
+# Every run of the top bench, in the simulator (four states) and in Verilator (two states, as sign-off
+# builds it). A run passes when its last line is BENCH PASS.
+POPPY       ?= poppy
+VERILATOR   ?= verilator
+SIM_THREADS ?= 4
+BENCH_RUNS  ?= workload short_batches ordering one_slice core_reset fabric_reset backpressure malformed csr case
+BENCH_DIR   := build/tb
+BENCH_RTL    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_MODELS = tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v $(wildcard tb/cells/*.v)
+BENCH_FILES  = $(shell cat tb/rae_tb.f)
+PERIOD_NS   ?= 0.952
+
+.PHONY: bench bench-verilator model-test case
+
+bench:
+	@mkdir -p $(BENCH_DIR)/poppy
+	@fail=0; for run in $(BENCH_RUNS); do \
+	  $(POPPY) sim --threads 1 --top rae_tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
+	    +test=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/poppy/$$run.log 2>&1; \
+	  if tail -1 $(BENCH_DIR)/poppy/$$run.log | grep -q '^BENCH PASS' && \
+	     ! grep -q '^ERROR' $(BENCH_DIR)/poppy/$$run.log; then echo "pass $$run"; \
+	  else echo "FAIL $$run: $$(grep -m1 -E 'BENCH FAIL|^ERROR' $(BENCH_DIR)/poppy/$$run.log)"; fail=1; fi; \
+	done; exit $$fail
+
+$(BENCH_DIR)/verilator/Vrae_tb: $(BENCH_FILES) $(BENCH_MODELS) design.json $(wildcard rtl/*.sv)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module rae_tb \
+	  -Mdir $(@D) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+bench-verilator: $(BENCH_DIR)/verilator/Vrae_tb
+	@fail=0; for run in $(BENCH_RUNS); do \
+	  $< +test=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/verilator/$$run.log 2>&1; \
+	  if tail -1 $(BENCH_DIR)/verilator/$$run.log | grep -q '^BENCH PASS'; then echo "pass $$run"; \
+	  else echo "FAIL $$run: $$(grep -m1 'BENCH FAIL' $(BENCH_DIR)/verilator/$$run.log)"; fail=1; fi; \
+	done; exit $$fail
+
+# REFERENCE MODEL
+model-test:
+	python3 -m pytest -q tests/test_rae_ref.py
+
+# The directed case is generated, and its file is committed beside the generator.
+case:
+	python3 model/gen_case.py --out tests/cases/directed.hex
