@@ -157,14 +157,17 @@ module rae_lane #(
 
   // R BEATS
   logic                beat_taken;
-  logic                apply_turn;       // R refused this cycle in favour of the apply
   logic                beat_context;
+  logic [1:0]          beat_count;       // beats queued for the line buffer
+  logic                beat_queued;
+  logic                beat_waiting;     // a beat will be queued next cycle
+  logic                beat_slot;        // the queued beat owns the write ports next cycle
   logic                beat_write;       // R beat written into the line buffer this cycle
   logic                beat_last;
   logic                beat_write_context;
   logic [6:0]          beat_row;
   logic [255:0]        beat_data;
-  logic                beat_clk;
+  logic [262:0]        beat_queue_out;
   logic [CONTEXTS-1:0] read_error_seen;
   logic                read_error_event;
 
@@ -185,7 +188,8 @@ module rae_lane #(
   // APPLY ISSUE
   logic [CONTEXTS-1:0] candidate;
   logic                reply_room;
-  logic                apply_blocked;
+  logic                apply_first;      // a beat held off the apply last cycle
+  logic                write_first;      // the apply held off a write-back read last cycle
   logic                apply_prefer;
   logic                issue;
   logic                issue_context;
@@ -233,6 +237,7 @@ module rae_lane #(
   logic [4:0]          writeback_line;
   logic                writeback_beat;
   logic                write_read_room;
+  logic                write_read_want;
   logic                write_read_now;
   logic                write_read_inflight;
   logic                write_read_last;
@@ -527,35 +532,39 @@ module rae_lane #(
   assign ar_addr = {ar_line, 6'b0};
 
   // R BEATS
-  // A beat is written into the line buffer in the cycle after it is taken, ahead of the apply.
-  // After a beat has held off a waiting apply, R is refused for one cycle so that a stream of
-  // beats leaves the apply every other cycle.
-  assign r_ready      = rst_n && !apply_turn;
+  // Beats wait in a two-entry queue, written at the earliest in the cycle after they are taken.
+  // R is refused only while both entries are taken, so a lane that lets its apply go ahead does
+  // not hold up the beats of the other lanes.
+  assign r_ready      = rst_n && (beat_count != 2'd2 || beat_write);
   assign beat_taken   = r_valid && r_ready;
   assign beat_context = r_id[0];
+  assign beat_waiting = 3'(beat_count) + 3'(beat_taken) - 3'(beat_write) != 3'd0;
+
+  rae_lane_queue #(
+    .WIDTH (263)
+  ) u_beat_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (beat_taken),
+    .push_data   ({beat_context, receive_line[beat_context], r_last, r_data}),
+    .pop         (beat_write),
+    .out_valid   (beat_queued),
+    .out_data    (beat_queue_out),
+    .count       (beat_count)
+  );
+
+  assign beat_row           = beat_queue_out[262:256];
+  assign beat_write_context = beat_queue_out[262];
+  assign beat_last          = beat_queue_out[256];
+  assign beat_data          = beat_queue_out[255:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_write <= 1'b0;
-      apply_turn <= 1'b0;
     end else begin
-      beat_write <= beat_taken;
-      apply_turn <= beat_taken && |candidate;
+      beat_write <= beat_slot;
     end
-  end
-
-  rae_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (beat_taken || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    beat_data          <= r_data;
-    beat_row           <= {beat_context, receive_line[beat_context], r_last};
-    beat_last          <= r_last;
-    beat_write_context <= beat_context;
   end
 
   // One error event for each line read with any beat other than OKAY
@@ -607,7 +616,7 @@ module rae_lane #(
     logic [8:0]  reply;
     logic [2:0]  word;
     logic [4:0]  line;
-    logic        last;
+    logic [4:0]  index;
 
     assign opcode = record_next[c].opcode;
 
@@ -626,7 +635,7 @@ module rae_lane #(
       reply   <= {record_next[c].batch, record_next[c].slot};
       word    <= record_next[c].word[2:0];
       line    <= line_next[c];
-      last    <= last_record_of[c][line_next[c]] == fetch_index[c][4:0];
+      index   <= fetch_index[c][4:0];
     end
 
     assign prefetch_operation[c] = operation;
@@ -635,11 +644,14 @@ module rae_lane #(
     assign prefetch_reply[c]     = reply;
     assign prefetch_word[c]      = word;
     assign prefetch_line[c]      = line;
-    assign prefetch_last[c]      = last;
+
+    // The last-record compare reads the registered line index, off the record select
+    assign prefetch_last[c] = last_record_of[c][line] == index;
   end
 
   // APPLY ISSUE
-  // R beats own the write ports and write-back beats own the read ports, so the apply waits for both.
+  // The apply needs a read port now and the write ports next cycle, so it waits for a queued beat
+  // and for a write-back read. Each of them gives way in the cycle after it held the apply off.
   // The reply credit leaves out this cycle's pop, so reply_ready stays off the issue path
   assign reply_room = 3'(reply_count) + 3'(apply_valid && apply_fetch) <= 3'd1;
 
@@ -651,9 +663,22 @@ module rae_lane #(
     end
   end
 
-  assign apply_blocked = write_read_now || beat_taken;
   assign issue_context = candidate[1] && (!candidate[0] || apply_prefer);
-  assign issue         = |candidate && !apply_blocked;
+  assign issue         = |candidate
+                         && !(beat_waiting && !apply_first)
+                         && !(write_read_want && write_first);
+  assign beat_slot      = beat_waiting && !issue;
+  assign write_read_now = write_read_want && !issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_first <= 1'b0;
+      write_first <= 1'b0;
+    end else begin
+      apply_first <= beat_slot && |candidate;
+      write_first <= write_read_want && issue;
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -834,10 +859,9 @@ module rae_lane #(
 
   // W BEATS
   // Two queue entries and the read in flight are counted, so a beat read always has room when its data lands.
-  // A beat read takes a cycle that an R beat has already taken from the apply, or one the apply leaves idle.
   assign write_pop       = w_valid && w_ready;
   assign write_read_room = 3'(write_queue_count) + 3'(write_read_inflight) - 3'(write_pop) < 3'd2;
-  assign write_read_now  = writeback_reading && write_read_room && (beat_taken || !(|candidate));
+  assign write_read_want = writeback_reading && write_read_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1015,6 +1039,7 @@ module rae_lane #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(beat_write && apply_valid));
+      assert (!beat_write || beat_queued);
       assert (bucket_rsp_valid == tag2_valid);
       if (r_valid) begin
         assert (r_id[3:1] == 3'(LANE_INDEX));
