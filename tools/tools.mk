@@ -4,6 +4,7 @@ THREADS      ?= 8
 GATESYN      ?= gatesyn
 LAYPNR       ?= laypnr -threads $(THREADS) -exit
 OPENROAD     ?= openroad -no_splash -exit
+SIGNOFF      ?= signoff
 
 export PLATFORM_DIR
 
@@ -31,7 +32,8 @@ SLICE_DIR := build/rae_slice
 $(SLICE_DIR)/floorplan.odb: build/rae_slice/synth/rae_slice.v flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/common/scan_swap.tcl flow/common/libraries.tcl constraints/rae_slice.sdc
 	BUILD_DIR=$(SLICE_DIR) NETLIST=$< $(LAYPNR) -log $(SLICE_DIR)/floorplan.log flow/slice/floorplan.tcl > /dev/null
 
-$(SLICE_DIR)/placed.odb: $(SLICE_DIR)/floorplan.odb flow/slice/place.tcl flow/common/scan_stitch.tcl flow/common/vt.tcl constraints/rae_slice.sdc
+$(SLICE_DIR)/placed.odb: $(SLICE_DIR)/floorplan.odb flow/slice/place.tcl flow/common/scan_stitch.tcl flow/common/vt.tcl \
+		flow/common/libraries.tcl constraints/rae_slice.sdc
 	BUILD_DIR=$(SLICE_DIR) $(LAYPNR) -log $(SLICE_DIR)/place.log flow/slice/place.tcl > /dev/null
 
 $(SLICE_DIR)/placed.png: $(SLICE_DIR)/placed.odb flow/common/picture.tcl
@@ -46,6 +48,16 @@ $(SLICE_DIR)/views/rae_slice.sdc: constraints/rae_slice.sdc
 $(SLICE_DIR)/views/rae_slice_%.lib: $(SLICE_DIR)/placed.odb $(SLICE_DIR)/views/rae_slice.sdc flow/slice/views.tcl flow/common/libraries.tcl
 	BUILD_DIR=$(SLICE_DIR) CORNER=$* $(LAYPNR) -log $(SLICE_DIR)/views_$*.log flow/slice/views.tcl > /dev/null
 
+# SLICE CHECKS
+# The early sign-off judges the placed DEF's constraints and taps, and the
+# floorplan check holds it to the floorplan and scan targets.
+EARLY_SLICE = $(SIGNOFF) run signoff/rae_slice.toml --early $(SLICE_DIR)/placed.def --out build/signoff_early_slice
+
+CHECK_SLICE_FLOORPLAN = python3 scripts/check_floorplan.py --level slice --def $(SLICE_DIR)/placed.def \
+	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	--flow flow/slice/place.tcl
+
 # TOP LAYOUT
 TOP_DIR   := build/rae_top/layout
 SLICE_LEF ?= build/rae_slice/views/rae_slice.lef
@@ -58,7 +70,8 @@ $(TOP_DIR)/floorplan.odb: build/rae_top/synth/rae_top.v $(SLICE_LEF) constraints
 	mkdir -p $(@D)
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/floorplan.log flow/top/floorplan.tcl > /dev/null
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+		flow/common/vt.tcl constraints/rae_top.sdc
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/place.log flow/top/place.tcl > /dev/null
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/placed.odb flow/top/groute.tcl
@@ -75,3 +88,13 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/top/picture.tcl
 CHECK_TOP_FLOORPLAN = python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/placed.def \
 	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --lef $(SLICE_LEF) \
 	--flow flow/top/floorplan.tcl --flow flow/top/groute.tcl
+
+# TOP CHECKS
+# The early sign-off judges the placed DEF's constraints and taps, with the
+# slice's placed views that signoff/rae_top.toml names.
+EARLY_TOP = $(SIGNOFF) run signoff/rae_top.toml --early $(TOP_DIR)/placed.def --out build/signoff_early_top
+
+# LEVEL ORDER
+# The top is synthesized and floorplanned against the slice's placed views.
+build/rae_top/synth/rae_top.v: $(SLICE_LIB)
+$(SLICE_LEF): $(SLICE_DIR)/views/rae_slice_slow.lib
