@@ -1,16 +1,43 @@
 include tools/tools.mk
 include model/model.mk
+include tools/sim.mk
 
-.PHONY: synth-slice floorplan-slice place-slice slice-views synth-top floorplan-top place-top
+.PHONY: synth-slice floorplan-slice place-slice slice-views early-slice check-slice synth-top floorplan-top place-top check-top early-top
 
 # SLICE
 synth-slice: build/rae_slice/synth/rae_slice.v
 floorplan-slice: build/rae_slice/floorplan.odb
 place-slice: build/rae_slice/placed.odb build/rae_slice/placed.png
-slice-views: build/rae_slice/views/rae_slice_slow.lib build/rae_slice/views/rae_slice_fast.lib
+slice-views: build/rae_slice/views/rae_slice_slow.lib build/rae_slice/views/rae_slice_typical.lib build/rae_slice/views/rae_slice_fast.lib
+early-slice: build/rae_slice/placed.odb
+	$(EARLY_SLICE)
+check-slice: build/rae_slice/placed.odb
+	$(CHECK_SLICE_FLOORPLAN)
 
 # TOP
 synth-top: build/rae_top/synth/rae_top.v
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/placed.odb $(TOP_DIR)/cut_counts.csv $(TOP_DIR)/placed.png
 	$(CHECK_TOP_FLOORPLAN)
+check-top: $(TOP_DIR)/placed.odb
+	$(CHECK_TOP_FLOORPLAN)
+early-top: $(TOP_DIR)/placed.odb
+	$(EARLY_TOP)
+
+# CONTINUOUS INTEGRATION
+# Function and mutants at both levels, the project's own tests, then the flow
+# at full size as far as it goes, with each level's early sign-off on its
+# placed design and the floorplan and scan check.
+.PHONY: ci ci-tests ci-function ci-flow
+
+ci: ci-tests ci-function ci-flow
+
+ci-tests:
+	python3 -m pytest -q tests
+
+ci-function:
+	signoff run signoff/rae_top.toml --only lock,design,bench,mutants --out build/signoff_ci/rae_top
+	signoff run signoff/rae_slice.toml --only lock,design,bench,mutants --out build/signoff_ci/rae_slice
+
+ci-flow: place-slice check-slice early-slice place-top check-top early-top
+early-top: build/rae_slice/views/rae_slice_fast.lib build/rae_slice/views/rae_slice_typical.lib

@@ -5,8 +5,11 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 create_clock -name fabric_clk -period 2000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 60 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # MODE
+# The functional mode holds the scan enable and the test mode low, as the
+# tester's pins do outside test.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
@@ -48,10 +51,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports -filter "direction == input" 
 set_output_delay {*}$core_outside -max 480 [get_ports -filter "direction == output" {mem*}]
 set_output_delay {*}$core_outside -min 0 [get_ports -filter "direction == output" {mem*}]
 
-# scan chains of the slices and of the top's core domain, bits 0 to 62
+# scan chains of the slices (bits 0 to 239) and of the top's core domain (240 to 262)
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 63} {incr bit} {
+for {set bit 0} {$bit < 263} {incr bit} {
     lappend core_scan_in "scan_in\[$bit\]"
     lappend core_scan_out "scan_out\[$bit\]"
 }
@@ -76,10 +79,18 @@ set_output_delay {*}$fabric_outside -max 1000 [get_ports {irq err_*}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {irq err_*}]
 
 # fabric scan chain
-set_input_delay {*}$fabric_outside -max 1000 [get_ports {scan_in[63]}]
-set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[63]}]
-set_output_delay {*}$fabric_outside -max 1000 [get_ports {scan_out[63]}]
-set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[63]}]
+set_input_delay {*}$fabric_outside -max 1000 [get_ports {scan_in[263]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[263]}]
+set_output_delay {*}$fabric_outside -max 1000 [get_ports {scan_out[263]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[263]}]
+
+# SCAN PATHS IN THIS MODE
+# scan_en is held at 0 here, so every scan flop takes D and none its SI, and
+# the scan outputs carry nothing that is read. The chain wires, up to 700 um
+# from the west edge to a slice, are therefore bounded to the shift period,
+# at which the shift mode times them fully. Hold stays checked.
+set_max_delay 10000 -from [get_ports {scan_in[*]}]
+set_max_delay 10000 -to [get_ports {scan_out[*]}]
 
 # ASYNCHRONOUS INPUTS
 # core_rst_n is asserted without a clock and released through the two-flop
@@ -88,6 +99,11 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[63]}]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay 952 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+
+# The synchronizer's scan bypass passes the pin only while scan_mode is 1, and
+# scan_mode is held at 0 here. The timer keeps the arc because the bypass
+# output is not constant, so it is disabled by name. Shift mode times it.
+set_disable_timing -from A2 -to Y [get_cells {u_core_reset_sync.u_bypass}]
 
 # CLOCK CROSSINGS
 # Every crossing goes through a two-flop synchronizer or is held data whose

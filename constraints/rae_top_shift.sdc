@@ -5,8 +5,11 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 60 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # MODE
+# Shift holds the scan enable and the test mode high, so every scan flop
+# takes SI and every reset synchronizer is bypassed.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -32,10 +35,10 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set shift_share 3000
 
-# scan chains of the slices and of the top's core domain, bits 0 to 62
+# scan chains of the slices (bits 0 to 239) and of the top's core domain (240 to 262)
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 63} {incr bit} {
+for {set bit 0} {$bit < 263} {incr bit} {
     lappend core_scan_in "scan_in\[$bit\]"
     lappend core_scan_out "scan_out\[$bit\]"
 }
@@ -58,10 +61,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports -filter "direction == output
 set fabric_outside [at_mean_arrival fabric_clk]
 
 # fabric scan chain
-set_input_delay {*}$fabric_outside -max $shift_share [get_ports {scan_in[63]}]
-set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[63]}]
-set_output_delay {*}$fabric_outside -max $shift_share [get_ports {scan_out[63]}]
-set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[63]}]
+set_input_delay {*}$fabric_outside -max $shift_share [get_ports {scan_in[263]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[263]}]
+set_output_delay {*}$fabric_outside -max $shift_share [get_ports {scan_out[263]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[263]}]
 
 # AHB-Lite, its reset and the flags
 set_input_delay {*}$fabric_outside -max $shift_share [get_ports -filter "direction == input" {ahb_*}]

@@ -4,3 +4,9 @@ slice-place-1,2026-12-22,97f1b13+work,rae_slice,place,107933,28250,-80.96,-5251.
 slice-place-2,2026-12-22,97f1b13+work,rae_slice,place,108878,28343,-11.54,-27.35,-7.72,0.100,,"setup repair after scan stitching; SS func with 5% OCV and 30 ps uncertainty, ideal clocks; SLVT 0%; outline 223.78 x 207.36 um"
 top-synth-1,2026-12-22,97f1b13+work,rae_top,synth,68526,178975.4,-22,,,,,"six slice instances counted as cells and their view area included; 22542 registers; slice timed by its placed slow view"
 top-groute-1,2026-12-22,14d18a0+work,rae_top,groute,88515,13423.1,-987.81,-281538.23,,14612,,"cells and area without taps and the six slices; 70 um south band, die 737.48 x 526.77 um; SS func, ideal clocks, slice slow view, global-route parasitics; 0.9% of the die above 100%; scan chains of 1310 flops fail the floorplan check"
+slice-synth-2,2026-12-22,5564aef+work,rae_slice,synth,90580,23812.6,-62,,,,,"LANES=3; 34574 registers; no fixed burst ports, forty scan chains; 35 fF on outputs; slack is synthesis's own estimate, on the path from reset_arbiter_n to mem_bready"
+slice-place-3a,2026-12-22,5564aef+work,rae_slice,place,97807,27334,0.00,0.00,21.95,,,"port buffers, BUFx12f on outputs; met only after 1827 cells went to SLVT (1.9%); register slices of the memory port about 100 um from their pins; SS func, 5% OCV, 30 ps uncertainty, ideal clocks"
+slice-place-3b,2026-12-22,5564aef+work,rae_slice,place,99832,27565,0.00,0.00,8.45,0.097,,"port registers and buffers in a 12 um band on the south edge; worst setup slack +7.8 ps (rae_lane fetch_index to g_prefetch.last); SLVT 0%; hold at FF -13.8 ps at 323 macro pins, ideal clocks; overflow is the placer's density overflow; outline 220.32 x 203.04 um"
+top-synth-2,2026-12-22,ffbefb5+work,rae_top,synth,69305,174473.4,-63,,,,,"slice as a black box timed by its placed slow view; 22834 registers; slack is synthesis's own estimate, on u_core_reset_sync.u_stage2 to mem1_bready"
+top-place-2,2026-12-22,ffbefb5+work,rae_top,place,88350,15048.9,-21.99,-76.70,,,,"cells and area without taps and the six slices; 84 um south band, die 745.04 x 532.17 um; SS func, 5% OCV, 30 ps uncertainty, ideal clocks, slice slow view; SLVT 4.84%; core chains of at most 988 flops; estimates"
+top-groute-2,2026-12-22,ffbefb5+work,rae_top,groute,88350,15048.9,-357.47,-44414.51,,31636,,"global routes of top-place-2 with their own parasitics; 1.9% of the die above 100%; a netlist differing in one register input gave 4149 tracks and -182.03 ps with the same flow"

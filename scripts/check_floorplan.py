@@ -295,6 +295,10 @@ def check_slice_pins(design, report):
 
 
 # SCAN CHAINS
+# As rae_pkg: forty chains a slice, and at the top, after the slices' chains,
+# 23 chains of the core domain and one of the fabric domain.
+SLICE_CHAINS = 40
+TOP_CORE_CHAINS = 23
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 CLOCK_INPUTS = {"A", "CLK"}
@@ -324,7 +328,7 @@ def next_in_chain(design, pin_net, net):
             if pin == "SI" or (instance == "PIN" and pin.startswith("scan_out"))]
 
 
-def trace_chains(design, scan_indices, slice_passthrough):
+def trace_chains(design, scan_indices, slice_passthrough, slice_chains):
     pin_net = {}
     for net, connections in design.nets.items():
         for instance, pin in connections:
@@ -356,8 +360,8 @@ def trace_chains(design, scan_indices, slice_passthrough):
     passthrough = {}
     for slice_index in slice_passthrough:
         instance = f"u_slice{slice_index}"
-        for bit in range(8):
-            index = 8 * slice_index + bit
+        for bit in range(slice_chains):
+            index = slice_chains * slice_index + bit
             net_in = pin_net.get(("PIN", f"scan_in[{index}]"))
             net_out = pin_net.get((instance, f"scan_out[{bit}]"))
             into = (instance, f"scan_in[{bit}]") in loads_through_buffers(design, pin_net, net_in)
@@ -384,15 +388,17 @@ def clock_root(design, pin_net, instance):
 
 def check_scan(design, report, level):
     if level == "top":
-        indices = list(range(48, 64))
+        first = 6 * SLICE_CHAINS
+        fabric = first + TOP_CORE_CHAINS
+        indices = list(range(first, fabric + 1))
         passthrough = range(6)
-        domains = {i: "core_clk" for i in range(48, 63)}
-        domains[63] = "fabric_clk"
+        domains = {i: "core_clk" for i in range(first, fabric)}
+        domains[fabric] = "fabric_clk"
     else:
-        indices = list(range(8))
+        indices = list(range(SLICE_CHAINS))
         passthrough = []
         domains = {i: "core_clk" for i in indices}
-    chains, through, pin_net = trace_chains(design, indices, passthrough)
+    chains, through, pin_net = trace_chains(design, indices, passthrough, SLICE_CHAINS)
     broken = {i: end for i, (flops, end) in chains.items() if end != f"scan_out[{i}]"}
     lengths = [len(chains[i][0]) for i in indices if i in chains]
     report.item("scan chains", not broken and len(lengths) == len(indices),

@@ -74,4 +74,26 @@ def test_slice_chain_cut_fails(tmp_path):
     bad.write_text(text)
     result = run_check(bad)
     assert result.returncode == 1
-    assert re.search(r"FAIL\s+slice chains .*scan_in\[8\]", result.stdout)
+    assert re.search(r"FAIL\s+slice chains .*scan_in\[40\]", result.stdout)
+
+
+def test_top_chain_on_slice_port_fails(tmp_path):
+    text = (CASES / "floorplan_good.def").read_text()
+    text = text.replace("( PIN scan_out[262] )", "( PIN scan_out[62] )", 1)
+    text = text.replace("- scan_out[62] ( PIN scan_out[62] )", "- scan_out[62] ( PIN scan_out[262] )", 1)
+    bad = tmp_path / "crossed_chain.def"
+    bad.write_text(text)
+    result = run_check(bad)
+    assert result.returncode == 1
+    assert re.search(r"FAIL\s+scan chains .*chain 262 ends at scan_out\[62\]", result.stdout)
+
+
+def test_fabric_chain_on_core_clock_fails(tmp_path):
+    text = (CASES / "floorplan_good.def").read_text()
+    text = text.replace(" ( u_top_chain_263_a CLK ) ( u_top_chain_263_b CLK )", "", 1)
+    text = text.replace("( PIN core_clk )", "( PIN core_clk ) ( u_top_chain_263_a CLK ) ( u_top_chain_263_b CLK )", 1)
+    bad = tmp_path / "fabric_on_core.def"
+    bad.write_text(text)
+    result = run_check(bad)
+    assert result.returncode == 1
+    assert re.search(r"FAIL\s+scan domains .*263", result.stdout)

@@ -1,8 +1,12 @@
 # LEF AND LIBERTY
-# LVT and SLVT cells at the slow corner, and the two SRAM macros.
+# LVT and SLVT cells at one corner, the slow one unless CORNER names another,
+# and the two SRAM macros.
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
-set corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) eq "fast" ? "FF" : "SS"}]
+set corner SS
+if {[info exists ::env(CORNER)]} {
+    set corner [dict get {slow SS typical TT fast FF} $::env(CORNER)]
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef

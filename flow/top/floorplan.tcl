@@ -26,7 +26,7 @@ set row_height 0.270
 
 set channel_x [snap_down 10.0 $site_width]   ;# between columns
 set channel_y 14.0                            ;# between rows
-set band_south 70.0                           ;# bus fan-in, register slices, unpack, queues, gather
+set band_south 84.0                           ;# bus fan-in, register slices, unpack, queues, gather
 set band_north 28.0                           ;# CSR under the AHB pins, at least
 set side_margin 10.0                          ;# west pin fan-in and east flags, at least
 set aspect 1.4

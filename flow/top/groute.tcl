@@ -12,6 +12,9 @@ global_route -guide_file $out_dir/groute.guide \
   -allow_congestion -verbose
 
 # TIMING
+# A setup repair on these routes was tried and left out. Its 9,000 buffers
+# landed in the front row's channels and overflow rose from 6,305 to 67,635
+# tracks. Moved into the band instead, they no longer helped the paths.
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 6 -endpoint_path_count 1 -format end
 report_wns

@@ -96,10 +96,12 @@ proc place_side {names edge y_start} {
 }
 
 proc chains_of {slices} {
+  set chains 40
   set names {}
   foreach slice $slices {
-    lappend names {*}[bits scan_in [expr {8 * $slice}] [expr {8 * $slice + 7}]] \
-      {*}[bits scan_out [expr {8 * $slice}] [expr {8 * $slice + 7}]]
+    set low [expr {$chains * $slice}]
+    set high [expr {$low + $chains - 1}]
+    lappend names {*}[bits scan_in $low $high] {*}[bits scan_out $low $high]
   }
   return $names
 }
@@ -108,7 +110,7 @@ proc chains_of {slices} {
 # clocks and resets at the horizontal channel, where the trees start. The
 # back row's chains are placed from its base position, so that the side pins
 # stay where they are in the revised outline.
-set top_chains [concat [bits scan_in 48 63] [bits scan_out 48 63] [take {^scan_(en|mode)$}]]
+set top_chains [concat [bits scan_in 240 263] [bits scan_out 240 263] [take {^scan_(en|mode)$}]]
 place_side $top_chains west 10.0
 place_side [chains_of {1 3 5}] west [expr {$front_y + 20.0}]
 place_side [take {^(core|fabric)_(clk|rst_n)$}] west [expr {$front_y + $slice_height + 2.0}]

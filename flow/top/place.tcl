@@ -4,11 +4,13 @@ set stage_db $out_dir/floorplan.odb
 source $top_dir/read_design.tcl
 source $platform/setRC.tcl
 
-# Long wires at the top run on M6 and M7, over the bands and the slices, so
-# estimates take those layers' values instead of the platform's average.
-# With the average, repair put thousands of repeaters on the wires to the
-# back row, and legalization pushed them into the front row's channels.
-set_wire_rc -signal -layers {M6 M7}
+# Long wires at the top run along the band on M4 and M6 and north over the
+# slices on M7, so estimates take M4's values for horizontal wires and M7's
+# for vertical ones instead of the platform's average. With the average,
+# repair put thousands of repeaters on the wires to the back row. With M6
+# for the band, the runs along it came out 300 ps slower after global
+# routing than placement had estimated.
+set_wire_rc -signal -layers {M4 M7}
 
 set block [ord::get_db_block]
 set common_dir [file normalize $top_dir/../common]
@@ -81,12 +83,11 @@ proc guide {name x_low y_low x_high y_high insts} {
 # split in three. Register slices of the south ports take its lower quarter
 # under their own pins, 8 um wider each side, so that each port flop sits
 # within a few tens of microns of its pin. The staging queues take the upper
-# fifth, and the middle is left to the unpack, batch table and gather, which
-# hold about half of the band's cell area and would otherwise spill into the
-# channels.
+# three tenths, and the middle is left to the unpack, batch table and
+# gather, which hold about half of the band's cell area.
 set band_height [expr {$band_top - [$core yMin]}]
 set port_top [expr {[$core yMin] + round(0.25 * $band_height)}]
-set queue_low [expr {[$core yMin] + round(0.8 * $band_height)}]
+set queue_low [expr {[$core yMin] + round(0.7 * $band_height)}]
 set reach [dbu 8.0]
 set port_groups [list rx_ {^u_rx_slice\.} rpl_ {^u_rpl_slice\.}]
 for {set port 0} {$port < 6} {incr port} {
@@ -98,11 +99,11 @@ foreach {prefix pattern} $port_groups {
     [expr {min([$core xMax], $x_high + $reach)}] $port_top [named $pattern]
 }
 
-# Each staging queue takes a strip under its slice's record pins, 40 um
-# wider each side. The two slices of a column have their record pins at the
-# same x, so the front-row queue takes the lower strip and the back-row
-# queue the upper one. Instance names keep the escaped brackets of the
-# generate loop.
+# Each staging queue takes a strip under its slice's record pins, 70 um
+# wider each side, so that its 1,600 flops fill about half of it. The two
+# slices of a column have their record pins at the same x, so the front-row
+# queue takes the lower strip and the back-row queue the upper one. Instance
+# names keep the escaped brackets of the generate loop.
 set strip [expr {($band_top - $queue_low) / 2}]
 for {set slice 0} {$slice < 6} {incr slice} {
   set xs {}
@@ -111,17 +112,62 @@ for {set slice 0} {$slice < 6} {incr slice} {
       lappend xs [[$iterm getBBox] xMin]
     }
   }
-  set x_low [expr {max([$core xMin], [tcl::mathfunc::min {*}$xs] - [dbu 40.0])}]
-  set x_high [expr {[tcl::mathfunc::max {*}$xs] + [dbu 40.0]}]
+  set x_low [expr {max([$core xMin], [tcl::mathfunc::min {*}$xs] - [dbu 70.0])}]
+  set x_high [expr {[tcl::mathfunc::max {*}$xs] + [dbu 70.0]}]
   set y_low [expr {$slice % 2 ? $queue_low : $queue_low + $strip}]
   guide queue_$slice $x_low $y_low $x_high [expr {$y_low + $strip}] \
     [named "^g_queue\\\\?\\\[$slice\\\\?\\\]\\.u_queue\\."]
 }
 
-# The CSR block sits in the north band under the AHB pins.
+# The CSR block sits in the north band under the AHB pins. Its gates lost
+# their names in synthesis, so every gate whose nets reach only CSR cells and
+# AHB pins joins the region too, in two passes for gates behind gates.
 lassign [pin_span {^ahb_}] x_low x_high
 guide csr [expr {$x_low - [dbu 20.0]}] $back_top [expr {$x_high + [dbu 20.0]}] [$core yMax] \
   [named {^u_csr\.}]
+set csr_region [$block findRegion csr]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set inside 1
+    set linked 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {![string match ahb_* [$bterm getName]]} {
+          set inside 0
+        }
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst} {
+          continue
+        }
+        if {[$peer getRegion] eq "NULL" || [[$peer getRegion] getName] ne "csr"} {
+          set inside 0
+        } else {
+          set linked 1
+        }
+      }
+      if {!$inside} {
+        break
+      }
+    }
+    if {$inside && $linked} {
+      lappend joined $inst
+    }
+  }
+  foreach inst $joined {
+    $csr_region addInst $inst
+  }
+  puts "csr region: [llength $joined] gates joined in pass $pass"
+}
 
 # FRONT-ROW CHANNELS
 # A wire from the band to a back-row pin runs north on M7 over the front-row
@@ -140,6 +186,22 @@ foreach west [lrange $front 0 end-1] east [lrange $front 1 end] {
   $blockage setSoft
 }
 
+# ROOM ABOVE THE BAND
+# Timing-driven placement pulled the batch table and the gather, about 8,000
+# cells, into the horizontal channel towards the back row's pins, which then
+# had no room left for the back-row buses that cross it. Cells let into the
+# north band instead pulled hundreds of wires down the back row's channels.
+# Soft blockages keep the top's logic in the south band and the CSR block
+# under its pins, and leave the channels and margins to repair's buffers.
+set csr_box [lindex [[$block findRegion csr] getBoundaries] 0]
+foreach {x_low y_low x_high y_high} [list \
+    [$core xMin] $band_top [$core xMax] $back_top \
+    [$core xMin] $back_top [$csr_box xMin] [$core yMax] \
+    [$csr_box xMax] $back_top [$core xMax] [$core yMax]] {
+  set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+  $blockage setSoft
+}
+
 # GLOBAL PLACEMENT
 # The top's cells fill well under a third of the band's rows, so a low
 # target density spreads the logic along the band instead of heaping it at
@@ -148,7 +210,7 @@ global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pa
 
 # SCAN STITCH
 source $common_dir/scan_stitch.tcl
-scan_stitch {{core_clk 48 15} {fabric_clk 63 1}}
+scan_stitch {{core_clk 240 23} {fabric_clk 263 1}}
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
@@ -156,27 +218,44 @@ repair_design
 
 # Repair puts the slew buffers of the wires to the back row halfway along
 # them, over a front-row slice, and legalization would then heap them in the
-# front row's channels. Each cell left beside the front row goes down to the
-# top of the band instead, where it drives the wire's run over the slice.
+# front row's channels. Each cell left beside the front row goes down into
+# the band instead, where it drives the wire's run over the slice. It lands
+# just under the staging queues, whose regions take no other cell.
 set front_top [[lindex $front 0] yMax]
 set site [[lindex [$block getRows] 0] getSite]
-set band_row [expr {$band_top - 2 * [$site getHeight]}]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
+set band_row [expr {$queue_low - 2 * [$site getHeight]}]
+
+proc lower_into_band {} {
+  upvar block block band_top band_top front_top front_top band_row band_row
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y >= $band_top && $y < $front_top} {
+      $inst setLocation $x $band_row
+      incr moved
+    }
   }
-  lassign [$inst getLocation] x y
-  if {$y >= $band_top && $y < $front_top} {
-    $inst setLocation $x $band_row
-    incr moved
-  }
+  puts "moved $moved cells from beside the front row into the band"
 }
-puts "moved $moved cells from beside the front row into the band"
+
+lower_into_band
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+lower_into_band
 detailed_placement
 check_placement
 
 # REPORT
+estimate_parasitics -placement
+source $common_dir/vt.tcl
+vt_share
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end
 report_design_area
 report_wns
 report_tns
