@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, and
 the changes that followed were reviewed again. Every finding came with a
 failing case. Findings R1 to R10 are from the first review and S1 to S5 from
 the second. Each fix is now part of the specification, and the last column
-names the bench run (``+test=NAME``) or the flow run that covers it.
+names the bench run (``+test=NAME``) or the flow run that covers it. Changes
+made later, once the design had been built, follow in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -42,11 +43,12 @@ names the bench run (``+test=NAME``) or the flow run that covers it.
      - ``core_reset``, four-state simulation after reset
    * - R4
      - A 64-flit batch often gives one slice 96 or more records, which its
-       table takes at one a cycle. With 8-entry queues the workload reaches
-       only 2.80 records a cycle against 2.976.
+       table takes at one a cycle. With only an 8-entry queue ahead of each
+       table the workload reaches 2.80 records a cycle against 2.976.
      - high
      - A 32-record ingress FIFO in each slice, fed up to two records a cycle
-       from a four-entry staging queue in the top.
+       from a staging queue in the top. The staging queue was planned with
+       four entries and has eight (C2).
      - ``workload``, ``one_slice``
    * - R5
      - Counted in full, a context holds a page for 350 cycles, 5.5 cycles an
@@ -87,8 +89,8 @@ names the bench run (``+test=NAME``) or the flow run that covers it.
    * - R10
      - ``LANES`` = 4 needs 132 macros against the 108 required.
      - medium
-     - ``LANES`` stays 3, and the planned size is corrected instead.
-     - trial synthesis record
+     - ``LANES`` stays 3, and the planned size is corrected instead (C1).
+     - ``slice-synth-1``, ``slice-synth-2``
    * - S1
      - Both resets are asserted and ``core_rst_n`` is released first. The
        core's reset state crosses while the CSR is still in reset, so the CSR
@@ -120,7 +122,8 @@ names the bench run (``+test=NAME``) or the flow run that covers it.
        revised 10 um channel has.
      - medium
      - Back-row buses run straight south on M7 over the front row and shift
-       in the south band, which is about 10 um taller in the base outline.
+       in the south band, which was made 10 um taller, 50 um in all. The
+       band has since grown further (C6).
      - floorplan check, first top-level global route
    * - S5
      - A fabric reset during an open configuration transfer clears the
@@ -130,3 +133,76 @@ names the bench run (``+test=NAME``) or the flow run that covers it.
      - The transfer data register is not reset by ``fabric_rst_n`` and loads
        only while the request and the synchronized acknowledge are both low.
      - ``fabric_reset``, ``csr``
+
+Changes after the reviews
+-------------------------
+
+These changes alter the plan. Each was made on a case that failed in a run or
+a bench test, and each is now part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At three lanes the first synthesis gave 100,327 cells a slice and
+       68,526 at the top, against the planned 55,000 and 30,000. Half of
+       the slice's registers are the lane contexts' record copies
+       (16,704 flops), and the planned die cannot hold six such slices.
+     - high
+     - ``LANES`` stays 3 (108 macros). The planned size is about 91,000
+       cells a slice and 69,000 at the top, about 615,000 in all.
+     - ``slice-synth-2``, ``top-synth-2``
+   * - C2
+     - A staging-queue entry comes back to the unpack four cycles after it
+       is written. With four entries a bench of the top with behavioural
+       slices took 0.63 flits a cycle against 0.744 at line rate.
+     - high
+     - Eight entries in each staging queue, which gave 0.93 flits a cycle
+       on the same bench.
+     - ``workload``, ``one_slice``
+   * - C3
+     - Eight chains a slice held 4,328 flops each (``slice-place-2``), and
+       the top's 15 core chains 1,310 each (``top-groute-1``), against about
+       1,000.
+     - medium
+     - 40 chains a slice (864 to 885 flops), 23 core chains and one fabric
+       chain at the top (at most 988 flops), ``scan_in[263:0]``.
+     - floorplan check on ``slice-place-3`` and ``top-place-2``
+   * - C4
+     - The slices apply their reset three cycles after their pin, while the
+       top's units and ports took the synchronized reset at once. On commit
+       5564aef the ``core_reset`` run failed on a memory request in the
+       first cycles of a core reset.
+     - high
+     - The slices get the reset through one register, and each top unit
+       through its own register three stages after the slices' pin, so both
+       enter and leave reset on one edge. ``rx_tready``, ``rpl_tvalid`` and
+       every memory-port valid and ready are gated by the synchronized reset
+       and close on its first edge. ``core_rst_n`` is held low for at least
+       eight cycles.
+     - ``core_reset``
+   * - C5
+     - At 62% the synthesized slice is 220.32 x 203.04 um
+       (``slice-place-3``), not 160 x 147 um, so six slices and their
+       channels overrun the planned 528 x 377 um die, and the plan's pin
+       bound no longer matches the height.
+     - high
+     - The die follows from the slice abstract at 1.4:1, 745.04 x 532.17 um.
+       The west and east pins stay below 459.31 um, and the revised outline
+       gives up 21.33 um.
+     - ``top-place-2``, floorplan check
+   * - C6
+     - At 50 um the south band could not hold the top's logic. Its busiest
+       cut asked for 1,737 wires against 1,721 free M4 and M6 tracks
+       (``top-groute-1``). With the logic kept out of the rows and channels,
+       a 70 um band overflowed by 128,098 tracks.
+     - high
+     - The south band is 84 um. Its height is not settled, since the routes
+       of ``top-place-2`` still overflow by 31,636 tracks.
+     - ``top-groute-1``, ``top-place-2``

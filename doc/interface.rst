@@ -400,11 +400,10 @@ Core reset alone
   contexts, batch slots and counters are emptied. Records and replies in flight
   are lost, and no reply is sent for an open batch.
 - ``core_rst_n`` must stay low for at least eight ``core_clk`` cycles.
-- ``rx_tready`` is low from the first ``core_clk`` edge of the reset until the
-  configuration has been loaded after it. The reset reaches the other units
-  through four register stages, so ``rpl_tvalid`` and the memory ports' valid
-  and ready outputs are low from the fourth edge of the reset on, and no
-  memory request or reply is started until the configuration has been loaded.
+- ``rx_tready``, ``rpl_tvalid`` and every memory port's valid and ready
+  outputs are low from the first ``core_clk`` edge of the reset. ``rx_tready``
+  stays low until the configuration has been loaded after the reset, and no
+  memory request or reply is started before that.
 - The peers of the core's streams and memory ports must be reset with
   ``core_rst_n`` and must discard every open transfer before it is released.
   A read or write response that belongs to a request from before the reset

@@ -39,7 +39,8 @@ Data flow
 Top units
 ---------
 
-The top holds about 30,000 cells.
+The top's own logic synthesizes to about 69,000 cells (``top-synth-2``), most
+of them in the port register slices and the staging queues (see Size).
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +53,7 @@ The top holds about 30,000 cells.
        page by an XOR fold to 12 bits, then modulo 6, and broadcasts the four
        records along the south band with a slice number each.
    * - Staging queues
-     - One per slice, placed near its column. Four entries, four writes a
+     - One per slice, placed near its column. Eight entries, four writes a
        cycle, up to two entries a cycle into the slice under a credit count
        of 32.
    * - Batch table
@@ -63,7 +64,10 @@ The top holds about 30,000 cells.
        the reply flits. A slot is freed when the last flit is accepted.
    * - Port register slices
      - A two-entry register slice on every AXI channel of each memory port and
-       on both streams, in the south band near the pins.
+       on both streams, in the south band near the pins. The fixed burst
+       fields (``arlen`` 1, ``arsize`` 5, ``arburst`` INCR, ``wstrb`` all
+       ones and the AW twins) are constants driven at the port, and pass
+       through neither the slices nor the register slices.
    * - CSR block
      - On ``fabric_clk`` in the north band. AHB-Lite slave, configuration
        registers, counter snapshots, sticky error flags and ``irq``.
@@ -73,13 +77,21 @@ into every slice's staging queue, behind the batch's records. Every slice
 therefore sees every close marker, including those of batches that sent it no
 record.
 
+The unpack counts the free entries of each staging queue. An entry comes back
+to that count four cycles after it was written, so four entries would let a
+slice take only one record a cycle at best, while a flit whose records crowd
+onto one slice needs room for up to four at once. With four entries, a bench
+of the top with behavioural slices reached 0.63 flits a cycle against the
+2.976 / 4 = 0.744 of line rate. With eight it reached 0.93. That bench is not
+kept in the repository.
+
 Slice units
 -----------
 
-The slice holds about 50,000 cells at three lanes plus about 5,000 for the
-ingress FIFO, and 18 macros: four ``fakeram_256x64`` in the bucket store, two
-in the reply store and four ``fakeregfile_128x64`` in each lane's line buffer.
-Every slice input and output is registered inside the slice.
+The slice synthesizes to about 91,000 cells at three lanes (see Size) and
+holds 18 macros: four ``fakeram_256x64`` in the bucket store, two in the reply
+store and four ``fakeregfile_128x64`` in each lane's line buffer. Every slice
+input and output is registered inside the slice.
 
 .. list-table::
    :header-rows: 1
@@ -100,11 +112,12 @@ Every slice input and output is registered inside the slice.
      - Drained-page queue in age order, 16-entry hold table, one hand-off a
        cycle.
    * - Lane (``LANES`` times)
-     - Two page contexts, one apply pipeline and a 4 KiB line buffer of four
+     - Two page contexts with a copy of their page's records, one apply
+       pipeline, a two-entry R beat queue and a 4 KiB line buffer of four
        ``fakeregfile_128x64``. Lane l uses AXI IDs 2l and 2l+1.
    * - Memory arbiter
      - Merges the lanes' AR, AW and W onto the slice port and returns R and B
-       by ID.
+       by ID. The slice port carries no fixed burst field.
    * - Reply store
      - Two ``fakeram_256x64``, addressed by batch slot and reply slot.
    * - Batch counters
@@ -167,7 +180,9 @@ The apply pipeline has two stages:
 
 - In the issue stage the next record of a context leaves its prefetch
   register and reads its word from the line buffer. The two contexts
-  alternate when both have a record ready.
+  alternate when both have a record ready. Whether the record is the last of
+  its line is compared here, from the line and record index that the
+  prefetch register holds, to keep the compare off the record select.
 - In the apply stage the old word is taken from the read, or from the result
   register when the record directly ahead was to the same word of the same
   line. The ALU computes the new word, which is written into the line buffer
@@ -186,25 +201,24 @@ Each macro has one read and one write port. An R beat writes one row in all
 four macros, a write-back beat reads one row of all four, and the apply reads
 one macro at issue and writes one macro in the apply stage. The schedule is:
 
-- An R beat taken in cycle t is written in cycle t+1 and owns every write port
-  then. The apply does not issue in cycle t, so its write cannot meet the
-  beat.
-- After a beat has held off a waiting apply, the lane refuses R for one cycle,
-  so that a stream of beats leaves the apply every other cycle.
-- A write-back beat read takes a cycle in which an R beat has already blocked
-  the issue, or one the apply leaves idle.
+- R beats taken from the slice port wait in a two-entry beat queue. A queued
+  beat is written at the earliest in the cycle after it was taken, and owns
+  every write port in the cycle of its write.
+- The apply writes in the cycle after it issues, so the apply does not issue
+  in a cycle that is granted to a beat. When a beat waits and a record is
+  ready, the beat goes first. After it has held the apply off for one cycle
+  the apply goes next, and the two then take turns.
+- Write-back reads and the apply take turns on the read ports in the same
+  way, with the apply first. After the apply has held off a write-back read,
+  the read takes the next cycle.
+- A beat write and a write-back read use different ports, so they can share a
+  cycle.
 - Write-back of a line starts no earlier than the cycle after the write of its
   last record.
+- The lane refuses R only while both entries of its beat queue are taken and
+  none is written in that cycle.
 
-Per page at 25.3 touched lines, the write ports carry 50.6 beat writes and
-32 apply writes, and the read ports 32 apply reads and 50.6 write-back reads.
-At the lane's 112 cycles per page (two contexts at 3.5 cycles per update,
-see Throughput budget) each side is busy about 74% of cycles. These figures
-are estimates.
-
-The lane's schedule as measured on the RTL is recorded here from the first
-workload run: the stall cycles per page caused by R beats, by write-back reads
-and by the other context, and the resulting cycles per update.
+The stalls that this schedule causes are counted in Throughput budget.
 
 Batch counting
 ~~~~~~~~~~~~~~
@@ -295,6 +309,37 @@ arrives and freeing the context at its last W beat brings this to 223 cycles,
 or 223 / 64 = 3.5 cycles an update, before contention for the memory port and
 the line buffer.
 
+Line-buffer stalls
+~~~~~~~~~~~~~~~~~~
+
+Per page at 25.3 touched lines, the write ports carry 50.6 beat writes and
+32 apply writes, and the read ports 32 apply reads and 50.6 write-back reads.
+At the lane's 112 cycles per page (two contexts at 3.5 cycles per update)
+each side is busy about 74% of cycles. These figures are estimates.
+
+The port schedule (see Line-buffer port schedule) stalls the lane in these
+cases:
+
+- A ready record waits one cycle for each beat written ahead of it, but never
+  two cycles in a row, so under a steady stream of beats the apply issues
+  every other cycle.
+- A ready record also waits one cycle after each cycle in which the apply
+  held off a write-back read.
+- With both contexts ready, they alternate at issue, so each waits every
+  other cycle.
+- A beat waits in the queue while the apply has its turn. Only a full queue
+  refuses R, and since the slice has one R channel, that refusal holds the
+  beats of every lane of the slice for the cycle.
+- A write-back read waits while the apply holds the read ports, one cycle at
+  a time, and while the lane's W queue has no room.
+
+Stall counts per page by cause have not been measured. In the workload run on
+commit 993efac, R was refused at the slice port in about 400 cycles, against
+about 650 with the earlier schedule, in which a lane refused R for a cycle
+after each beat that had held off its apply. Letting write-back reads take
+turns with the apply cut the cycles in which W waited for data by about a
+quarter. These stalls do not set the workload's rate (see Workload).
+
 Memory port
 ~~~~~~~~~~~
 
@@ -302,7 +347,7 @@ At 0.496 updates a cycle a slice needs 0.496 x 25.3 / 32 = 0.39 lines a cycle,
 that is 0.79 R beats and 0.79 W beats a cycle on its port, against one beat a
 cycle on each channel. By Little's law about 0.39 x 100 = 40 lines are in
 flight per slice. Note that a lane refusing R for a cycle holds the slice's
-whole R channel in that cycle. This cost is part of the measured schedule.
+whole R channel in that cycle, which is why each lane queues two beats.
 
 Batch slots
 ~~~~~~~~~~~
@@ -316,7 +361,8 @@ to 24 flits a batch, the 16 slots set the rate rather than the lanes. For
 example, 8-flit batches of 32 updates to one page give 16 x 32 / 350 = 1.46
 records a cycle. The line-rate figure is stated for longer batches, and the
 short-batch bench run (``+test=short_batches``) measures and prints the rate
-below the bound.
+below the bound. Its rate for 8-flit batches to one page (see Workload)
+corresponds to a batch life of about 450 to 490 cycles.
 
 Workload
 ~~~~~~~~
@@ -326,13 +372,41 @@ over eight pages of 32 updates each, in random order, with four fetch records
 a batch and a 96-cycle memory latency at the pins. It reports
 ``updates_per_kcycle`` in steady state, and must reach 2,976.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - Figure
+     - Measured
+     - Required
+   * - ``workload``, commit 993efac
+     - ``updates_per_kcycle``
+     - about 2,560
+     - 2,976
+   * - ``workload``, earlier RTL and other seeds
+     - ``updates_per_kcycle``
+     - 2,490 to 2,600
+     - 2,976
+   * - ``short_batches``, 8 flits to one page
+     - ``short_batch_updates_per_kcycle``
+     - about 1,040 to 1,140
+     - none, below the slot bound
+
+The workload misses line rate by about 14%, and this is open. The lanes are
+not the limit, since they are idle most of the time. The open-page table
+holds its next record while the bucket store's write skid is full and the
+lanes' pair reads take both banks (see Bucket store and write skid), and
+page hashing loads the slices unevenly, which adds to the stalls of the
+busiest table. The next step is to change how the bucket store's banks are
+shared between the table's writes and the lanes' pair reads.
+
 Protocol models
 ---------------
 
 Arrival order of updates to one word is the block's main job, so the protocol
 and the slice pipeline are model-checked in Murphi. The message model follows
 this specification, and the pipeline model follows the bucket store and the
-lane as they are written in the RTL. Both models are in ``model/`` and run
+lane as they were written in the RTL when the models were run. Both models are in ``model/`` and run
 with ``make model`` outside CI. Each verifier uses four threads and must
 finish within five minutes, and a run cut off by that limit fails.
 
@@ -488,6 +562,67 @@ What the models leave out
   model. The RTL drains one a cycle.
 - Both models passed with four records, but each took over five minutes, so
   ``make model`` uses three.
+- The lane's two-entry R beat queue and the turns that the apply takes with
+  the beats and with write-back reads came after the models were run. The
+  pipeline model keeps the earlier schedule, in which a beat is written in
+  the cycle after it is taken, the apply yields to it in that cycle, and R is
+  refused for a cycle after a beat has held off the apply. That a beat and an
+  apply never write the line buffer in one cycle is an assertion in the RTL.
+
+Size
+----
+
+The requirements, section 2 (Size), estimate about 50,000 cells a slice and
+30,000 at the top, about 330,000 in all. The first synthesis at three lanes
+gave about twice that. As the requirements allow, we correct the planned size
+and keep ``LANES`` at 3, which keeps the 108 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Cells
+     - Registers
+     - Note
+   * - ``slice-synth-1``
+     - slice
+     - 100,327
+     - 34,631
+     - fixed burst fields still at the slice port
+   * - ``slice-synth-2``
+     - slice
+     - 90,580
+     - 34,574
+     - without the fixed burst fields, forty scan chains
+   * - synthesis of commit 993efac
+     - slice
+     - 92,067
+     - 35,396
+     - lane beat queue, no run record yet
+   * - ``top-synth-1``
+     - top
+     - 68,526
+     - 22,542
+     - slices as black boxes
+   * - ``top-synth-2``
+     - top
+     - 69,305
+     - 22,834
+     - slices as black boxes
+
+We plan on about 91,000 cells a slice and 69,000 at the top, so the block
+holds about 6 x 91,000 + 69,000 = 615,000 cells and 108 macros. Each level
+stays below the 110,000 synthesized cells that one sign-off level can take.
+
+Half of a slice's registers are the lane contexts' copies of their pages'
+records, 32 records x 87 bits x 2 contexts x 3 lanes = 16,704 flops. The
+ingress FIFO adds 3,845 and the lanes' line tables 4,416 (``slice-synth-1``).
+Reading the records from the bucket store again, instead of copying them,
+would remove most of the copy. That RTL change has not been made. At the top,
+most registers sit in the port register slices (two entries on each AXI
+channel of six memory ports and on both streams) and in the six staging
+queues.
 
 Floorplan
 ---------
@@ -517,33 +652,82 @@ Slice outline
      -
      - 7,584 um2
 
-We take the slice at about 160 x 147 um (23,520 um2) as an estimate. At 62%
-utilization, counted over cells and macros, it holds 14,580 um2, of which
-7,584 um2 are macros, which leaves about 7,000 um2 for about 55,000 cells, or
-0.13 um2 a cell. The trial synthesis replaces this estimate.
+The slice core is sized from the synthesized netlist for 62% starting
+utilization over cells and macros, with every flop counted as the scan flop
+that it becomes and the height 0.92 of the width. Its edges sit on a 2.16 um
+grid with a 2.16 um margin to the outline. For the netlist of
+``slice-synth-2`` this gives a core of 216.00 x 198.72 um and an outline of
+220.32 x 203.04 um (``slice-place-3``). Of the core's 42,924 um2, 62% is
+26,613 um2. The macros take 7,584 um2 of it, which leaves about 19,000 um2 for
+about 90,600 cells, or 0.21 um2 a cell. After its port buffers and repair the
+placed slice stands at 64.2% (``slice-place-3b``).
+
+The outline is computed from the netlist, so it moves with the RTL, and the
+die follows from the slice abstract. The first estimate of 160 x 147 um
+assumed 55,000 cells at 0.13 um2 each.
 
 Die
 ~~~
 
 From south to north the die holds the south band, the front row, the
-horizontal channel, the back row and the north band.
+horizontal channel, the back row and the north band. The figures are those of
+the latest top placement (``top-place-2``). The revised column is derived
+from the same floorplan rules (see Revised outline).
 
-- South band, about 50 um: the port register slices, unpack, staging queues,
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base outline
+     - Revised outline
+   * - Die
+     - 745.04 x 532.17 um
+     - 745.04 x 510.84 um
+   * - South band
+     - 83.97 um
+     - 83.97 um
+   * - Front and back rows
+     - 203.04 um each
+     - 203.04 um each
+   * - Horizontal channel
+     - 13.77 um
+     - 9.72 um
+   * - North band
+     - 28.35 um
+     - 11.07 um
+   * - Vertical channels
+     - 9.99 um
+     - 9.99 um
+   * - West and east margins
+     - 32.05 um
+     - 32.05 um
+
+- The south band holds the port register slices, unpack, staging queues,
   batch table, reply gather, and the fan-in of every bus into the south pin
-  order. It is the block's hardest routing. The base plan of 40 um is made
-  about 10 um taller for the back-row bus shift (see Memory buses).
-- Horizontal channel between the rows 14 um, vertical channels between the
-  columns 10 um.
-- North band about 20 um with the CSR block under the AHB-Lite pins.
-- About 10 um at the west and east edges for the clock, reset, scan and flag
-  pins, and about 2 um at the north and south edges.
+  order. It is the block's hardest routing.
+- The north band holds the CSR block under the AHB-Lite pins. It is 28 um so
+  that about 11 um remain once the revised outline has taken its strip.
+- The channels are 10 um between the columns and 14 um between the rows,
+  rounded down to the placement grid.
 
-With the 40 um band this gives 3 x 160 + 2 x 10 + 2 x 10 = 520 um by
-4 + 40 + 147 + 14 + 147 + 20 = 372 um, which is 1.40:1. The taller band adds
-10 um of height, so the slices are reshaped at equal area to keep 1.4:1: with
-slice width w, the width is 3w + 40 and the height 88 + 2 x 23,520 / w. The
-ratio is 1.4 at w = 163 um, a slice of about 163 x 145 um and a die of about
-528 x 377 um. These figures are estimates until the trial synthesis.
+The rows set the height: 83.97 + 2 x 203.04 + 13.77 + 28.35 = 532.17 um, in
+whole rows. At 1.4:1 the width is 745.04 um. The three columns and their two
+channels take 3 x 220.32 + 2 x 9.99 = 680.94 um, which leaves 32.05 um at the
+west and east edges for the clock, reset, scan and flag pins.
+
+The south band was planned at 40 um, and the second review made it 50 um so
+that the back-row buses can shift in the band (see Memory buses). At 50 um it
+could not hold the top's own logic. About 20,000 cells went into the channels
+and side margins, and the busiest cut of the band asked for 1,737 wires
+against 1,721 free M4 and M6 tracks (``top-groute-1``). At 70 um the band
+has 2,405 free tracks, and its busiest cut used 1,424 of them, 59%. Later the
+top's logic was kept out of the rows and channels by a soft blockage. With
+all of it in a 70 um band the band itself overflowed by 128,098 tracks, so it
+is now 84 um (``top-place-2``). That run still overflows by 31,636 tracks on
+its global routes and misses setup there by 357 ps, and its results swing
+between netlists that differ in a few hundred cells, so the band's height is
+not settled yet. These figures rest on ideal clocks and the slice's placed
+view, and are estimates.
 
 Memory buses
 ~~~~~~~~~~~~
@@ -555,18 +739,17 @@ crossing of the back-row buses as the main routing risk.
 
 - A back-row bus runs straight south on M7 over the front-row slice, which
   routes only up to M6, and makes its westward shift of about half a window in
-  the south band into the even port of its column.
+  the south band into the even port of its column. This wire is about 220 um
+  long, and no repeater can stand on it.
 - A front-row bus shifts east in the south band into the odd port.
 - The unpack broadcasts the records along the band to the staging queues.
 
-The bus shift is not made in the horizontal channel. A port of about 680 wires
-in a 65 um window is 10.5 wires per um, so a shift of half a window puts about
-340 wires through one cut across the channel. A 10 um channel has about 208 M4
-and 156 M6 tracks, 364 in all, so the shift would fill it to 93% before power,
-clock and the channel's own signals, and the revised outline leaves only
-10 um. This is why the band grows by 10 um in the base outline. The band's cut
-densities are judged at the first top-level global route, and the band grows
-further if it overflows.
+The bus shift is not made in the horizontal channel. A slice's memory port of
+about 640 wires (the fixed burst fields stay at the top) in a 65 um window is
+9.8 wires per um, so a shift of half a window puts about 320 wires through one
+cut across the channel. A 10 um channel has about 208 M4 and 156 M6 tracks,
+364 in all, so the shift would fill it to 88% before power, clock and the
+channel's own signals, and the revised outline leaves under 10 um.
 
 Pins
 ~~~~
@@ -574,29 +757,38 @@ Pins
 The south edge carries, from west to east: the receive stream, memory ports 0
 to 5 with read and write data interleaved by byte lane, then the reply stream.
 That is 531 pins per stream and 696 per memory port, 5,238 in all over the
-south edge, placed on M5 and M7. AHB-Lite is on the north edge, clocks, resets
-and scan on the west, interrupts and error flags on the east.
+south edge. They alternate between M5 and M7 at a pitch of 0.128 um, the
+widest multiple of 16 nm at which they fit between 10 um clearances at the
+corners. AHB-Lite is on the north edge, clocks, resets and scan on the west,
+interrupts and error flags on the east.
 
 Every west and east pin sits below 0.9 x 0.96 of the base height, less one pin
 pitch, so that it is also outside the northern tenth of the revised outline.
-For a base height of 377 um the bound is 325.7 um less one pitch. The
-floorplan check applies this bound to both outlines.
+With the base height of 532.17 um and the side pitch of 0.48 um, the bound is
+0.864 x 532.17 - 0.48 = 459.31 um. The revised height is 0.96 of the base in
+whole rows, 510.84 um, so its northern tenth starts at 459.76 um, and the
+pitch keeps the bound clear of that rounding. The floorplan check applies this
+bound to both outlines.
 
 Revised outline
 ~~~~~~~~~~~~~~~
 
 As the requirements, section 6 (Outline change), set out, the revised outline
-gives up a strip of 4% of the height along the north edge, about 15 um. The
-slice databases and the RTL stay as they are, and only the top is re-placed,
-re-buffered and re-routed.
+gives up a strip of 4% of the height along the north edge, 21.33 um in whole
+rows. The slice databases and the RTL stay as they are, and only the top is
+re-placed, re-buffered and re-routed.
 
-- The back row moves 4 um south, so the horizontal channel becomes 10 um.
-- The north band gives up the remaining 11 um.
+- The back row moves 4.05 um south, so the horizontal channel becomes
+  9.72 um.
+- The north band gives up the remaining 17.28 um and keeps 11.07 um.
 - The north pins move down with the edge and keep their order.
 - The south, east and west pins and the front row keep their exact positions.
 
-Since the back-row buses make their shift in the south band, the 10 um channel
-carries no bus shift.
+Since the back-row buses make their shift in the south band, the channel
+between the rows carries no bus shift. No run record covers the revised
+outline at the 84 um band. In the revised floorplan of ``top-groute-1``, with
+the 70 um band, all 5,375 south, west and east signal pins kept their base
+positions.
 
 Clocking
 --------
@@ -658,6 +850,18 @@ specification, section Resets. The implementation follows these rules:
   its configuration once the fabric leaves reset.
 - The core holds ``rx_tready`` low and issues no memory request from the first
   edge of its reset until a configuration has been loaded.
+- The synchronized core reset reaches each slice through one register, placed
+  towards the slice's pin, and each top unit through its own register three
+  stages after the slices' pin. A slice applies its reset three cycles after
+  its pin, so the slices' internals and the top's units enter and leave reset
+  on one edge, four edges after the synchronizer. No request left in a slice
+  then meets a top unit that has already left reset.
+- ``rx_tready``, ``rpl_tvalid`` and every valid and ready of the memory ports
+  are gated by the synchronized reset itself, so these handshakes close on
+  the first edge of a reset, before the units are reset. On commit 5564aef,
+  without this gating, the ``core_reset`` bench run failed on a memory
+  request in the first cycles of a core reset. The shortest core reset is
+  given in the interface specification, section Resets.
 - ``core_rst_n`` must also reset the memory side and the stream peers, which
   must discard every open transfer before it is released. This is an
   integration requirement. A response to a request from before the reset
@@ -679,8 +883,11 @@ shared between them, with 1% inside a slice and 2% in the top.
 
 The SRAMs count 3.0 mW for each ``fakeram_256x64`` and 2.2 mW for each
 ``fakeregfile_128x64``, so a slice's macros draw 6 x 3.0 + 12 x 2.2 = 44.4 mW.
-With its logic a slice draws about 60 to 75 mW, and the die about 2.2 W/mm2.
-These are estimates until the workload run gives the activity.
+The first estimate gave a slice about 60 to 75 mW with its logic, for 50,000
+cells. Six such slices over the 745.04 x 532.17 um die (0.397 mm2) make about
+0.9 to 1.1 W/mm2 before the top's own logic. The slice figure has not been
+updated for the synthesized size, and all of these are estimates until the
+workload run gives the activity.
 
 Scan and test
 -------------
@@ -691,10 +898,15 @@ synchronous reset because no ASAP7 scan flop has an asynchronous one, and
 ``scan_mode`` bypasses each reset synchronizer.
 
 Chains hold at most about 1,000 flops of one clock domain each and are
-stitched by location. Each slice has 8 chains on its own ports, so a slice can
-hold about 8,000 scan flops. The top brings the 48 slice chains and its own 15
-core chains and one fabric chain to the west edge, 64 in all, numbered as in
-the interface specification, section Scan.
+stitched by location. Eight chains a slice gave 4,328 flops a chain
+(``slice-place-2``), so each slice now has 40 chains on its own ports. At the
+34,574 flops of ``slice-synth-2`` they hold 864 or 865 flops each
+(``slice-place-3``), and at the 35,396 of the lane change about 885. The top's
+15 core chains held 1,310 flops each (``top-groute-1``), so it now has 23,
+with at most 988 flops (``top-place-2``), and one chain for the fabric domain.
+The top brings the 240 slice chains and its own 24 to the west edge, 264 in
+all (``scan_in[263:0]``), numbered as in the interface specification, section
+Scan.
 
 Timing
 ------
@@ -708,4 +920,36 @@ single-cycle loops named in the requirements, section 5 (Risks):
   and count update
 
 Every other path, including each top-to-slice wire, runs from a flop to a
-flop and is expected to close at LVT.
+flop and is expected to close at LVT. The placed slice met setup with no SLVT
+cell (``slice-place-3b``, +7.8 ps), and the placed top used 4.8% SLVT cells
+(``top-place-2``). Both rest on ideal clocks and typical-only SRAM views, and
+are estimates.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice input and output is registered inside the slice, so the period at
+each slice port is split between the slice and the top's wire. The top gets
+the larger share, since a back-row slice's bus runs about 220 um over a
+front-row slice with no repeater (see Memory buses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, ``func`` mode
+     - Value
+   * - Input and output delay outside every slice port (the top's share)
+     - 620 ps, 65% of the 952 ps period
+   * - Left inside the slice
+     - 332 ps
+   * - Load on every slice output
+     - 35 fF (the top's M7 wire and its flop)
+   * - Driver of every slice input
+     - ``BUFx4_ASAP7_75t_L``
+   * - Driver at every slice output pin
+     - ``BUFx12f_ASAP7_75t_L``
+   * - Driver and load at every port of the top
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+
+The budgets are counted from the mean clock arrival at the port registers, as
+the top's own port budgets are.
