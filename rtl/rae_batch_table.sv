@@ -87,6 +87,24 @@ module rae_batch_table
     end
   end
 
+  // SLICE DONE REGISTERS
+  // The slices' done pulses are registered before the slot decode, so that
+  // the wire from each slice ends at a flop. A batch completes a cycle later.
+  logic [SLICES-1:0]              slice_done;
+  logic [SLICES-1:0][BATCH_W-1:0] slice_done_batch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_done <= '0;
+    end else begin
+      slice_done <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_done_batch <= done_batch;
+  end
+
   // SLOT CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,7 +130,7 @@ module rae_batch_table
             queued[batch] <= 1'b1;
           end
           for (int slice = 0; slice < SLICES; slice++) begin
-            if (done_valid[slice] && done_batch[slice] == BATCH_W'(batch)) begin
+            if (slice_done[slice] && slice_done_batch[slice] == BATCH_W'(batch)) begin
               done[batch][slice] <= 1'b1;
             end
           end
@@ -204,11 +222,15 @@ module rae_batch_table
   end
 
   // GATHER READ
-  assign read_tag         = tag[read_batch];
-  assign read_records     = records[read_batch];
-  assign read_format      = format[read_batch];
-  assign read_overlength  = overlength[read_batch];
-  assign read_fetch_valid = fetch_valid[read_batch];
-  assign read_fetch_owner = fetch_owner[read_batch];
+  // The read is registered, so its data follow read_batch by one cycle. The
+  // gather waits for that cycle before it loads a batch.
+  always_ff @(posedge clk) begin
+    read_tag         <= tag[read_batch];
+    read_records     <= records[read_batch];
+    read_format      <= format[read_batch];
+    read_overlength  <= overlength[read_batch];
+    read_fetch_valid <= fetch_valid[read_batch];
+    read_fetch_owner <= fetch_owner[read_batch];
+  end
 
 endmodule

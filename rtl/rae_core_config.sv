@@ -90,19 +90,30 @@ module rae_core_config
   end
 
   // EVENT REGISTERS
+  // Two stages, because the slices' event pins lie up to a die's width away
+  // from the counters. A count that lands a cycle later changes no reading.
+  logic [SLICES-1:0] line_read_d;
+  logic [SLICES-1:0] line_write_d;
+  logic [SLICES-1:0] memory_error_d;
   logic [SLICES-1:0] line_read_q;
   logic [SLICES-1:0] line_write_q;
   logic [SLICES-1:0] memory_error_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      line_read_d    <= '0;
+      line_write_d   <= '0;
+      memory_error_d <= '0;
       line_read_q    <= '0;
       line_write_q   <= '0;
       memory_error_q <= '0;
     end else begin
-      line_read_q    <= line_read;
-      line_write_q   <= line_write;
-      memory_error_q <= memory_error;
+      line_read_d    <= line_read;
+      line_write_d   <= line_write;
+      memory_error_d <= memory_error;
+      line_read_q    <= line_read_d;
+      line_write_q   <= line_write_d;
+      memory_error_q <= memory_error_d;
     end
   end
 
@@ -143,12 +154,19 @@ module rae_core_config
   assign increment[CNT_LINES_WRITTEN] = count_ones(line_write_q);
   assign increment[CNT_MEM_ERRORS]    = count_ones(memory_error_q);
 
+  // The increments are registered first, because their sources lie in the
+  // south band and the counters beside the registers block. A count lands a
+  // cycle later, which no reading can tell.
+  logic [COUNTERS-1:0][2:0] increment_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counter <= '0;
+      increment_q <= '0;
+      counter     <= '0;
     end else begin
+      increment_q <= increment;
       for (int index = 0; index < COUNTERS; index++) begin
-        counter[index] <= counter[index] + {29'b0, increment[index]};
+        counter[index] <= counter[index] + {29'b0, increment_q[index]};
       end
     end
   end

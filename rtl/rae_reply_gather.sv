@@ -21,7 +21,7 @@ module rae_reply_gather
 
   // Reply stores of the slices
   output logic [SLICES-1:0]              gather_valid,
-  output logic [8:0]                     gather_addr,
+  output logic [SLICES-1:0][8:0]         gather_addr,
   input  logic [SLICES-1:0]              gather_rvalid,
   input  logic [SLICES-1:0][63:0]        gather_rdata,
 
@@ -47,6 +47,7 @@ module rae_reply_gather
   logic [BATCH_W-1:0]              order_head;
   logic [BATCH_W-1:0]              order_tail;
   logic [BATCH_W:0]                order_count;
+  logic                            head_settled;
   logic                            start;
 
   always_ff @(posedge clk) begin
@@ -72,6 +73,39 @@ module rae_reply_gather
   end
 
   assign read_batch = order[order_head];
+
+  // The batch table answers a read one cycle late, so a batch starts only
+  // once the head of the queue has stood for a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_settled <= 1'b0;
+    end else begin
+      head_settled <= order_count != '0 && !start;
+    end
+  end
+
+  // RESPONSE REGISTERS
+  // Read data is taken into a register of its own before the lane steering,
+  // so that the wire from each slice ends at a flop. Every count below runs on
+  // the registered response.
+  logic [SLICES-1:0]       response_valid;
+  logic [SLICES-1:0][63:0] response_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= '0;
+    end else begin
+      response_valid <= gather_rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (gather_rvalid[slice]) begin
+        response_data[slice] <= gather_rdata[slice];
+      end
+    end
+  end
 
   // PACKET STATE
   state_t                state;
@@ -102,10 +136,11 @@ module rae_reply_gather
   logic [SLICES-1:0][1:0]                  order_write;
   logic [SLICES-1:0][1:0]                  order_read;
   logic                                    outstanding_none;
+  logic [7:0][2:0]                         flit_owner;
   logic [SLICES-1:0]                       owner_hit;
   logic [SLICES-1:0]                       owner_full;
 
-  assign start = (state == IDLE) && order_count != '0;
+  assign start = (state == IDLE) && order_count != '0 && head_settled;
 
   always_comb begin
     for (int flit = 0; flit < 4; flit++) begin
@@ -167,6 +202,7 @@ module rae_reply_gather
               state      <= FETCH;
               flit_index <= '0;
               pending    <= fetch_valid[7:0];
+              flit_owner <= fetch_owner[7:0];
             end
           end
         end
@@ -186,6 +222,7 @@ module rae_reply_gather
               state      <= FETCH;
               flit_index <= next_index;
               pending    <= fetch_valid[8*next_index +: 8];
+              flit_owner <= fetch_owner[8*next_index +: 8];
             end
           end
         end
@@ -217,7 +254,7 @@ module rae_reply_gather
     end
   end
 
-  assign next_owner = fetch_owner[{flit_index, next_lane}];
+  assign next_owner = flit_owner[next_lane];
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -246,23 +283,22 @@ module rae_reply_gather
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
         gather_valid[slice] <= issue && owner_hit[slice];
-        outstanding[slice]  <= outstanding[slice] + {2'b0, issue && owner_hit[slice]} - {2'b0, gather_rvalid[slice]};
+        outstanding[slice]  <= outstanding[slice] + {2'b0, issue && owner_hit[slice]} - {2'b0, response_valid[slice]};
         if (issue && owner_hit[slice]) begin
           order_write[slice] <= order_write[slice] + 2'd1;
         end
-        if (gather_rvalid[slice]) begin
+        if (response_valid[slice]) begin
           order_read[slice] <= order_read[slice] + 2'd1;
         end
       end
     end
   end
 
+  // Each slice has its own address register, placed towards that slice.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      gather_addr <= {batch, flit_index, next_lane};
-    end
     for (int slice = 0; slice < SLICES; slice++) begin
       if (issue && owner_hit[slice]) begin
+        gather_addr[slice]                    <= {batch, flit_index, next_lane};
         lane_order[slice][order_write[slice]] <= next_lane;
       end
     end
@@ -281,9 +317,9 @@ module rae_reply_gather
       lane_write = 1'b0;
       lane_data  = '0;
       for (int slice = 0; slice < SLICES; slice++) begin
-        if (gather_rvalid[slice] && lane_order[slice][order_read[slice]] == 3'(lane)) begin
+        if (response_valid[slice] && lane_order[slice][order_read[slice]] == 3'(lane)) begin
           lane_write = 1'b1;
-          lane_data  = lane_data | gather_rdata[slice];
+          lane_data  = lane_data | response_data[slice];
         end
       end
     end
@@ -324,7 +360,7 @@ module rae_reply_gather
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) complete_valid |-> order_count != 5'(BATCHES))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) complete_valid |-> order_count != 5'(BATCHES))
     else $error("completion queue overflow");
 
 endmodule

@@ -28,6 +28,14 @@ module rae_reset_sync (
   );
 
   // Scan bypass
-  assign rst_n_sync = scan_mode ? rst_n_pin : stage2_n;
+  // A kit cell of fixed name, so that the functional constraints can disable
+  // its pin arc. It gives (scan_mode & pin) | stage2_n, which is the pin in
+  // test mode because the pin low also holds stage2_n low.
+  AO21x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_pin),
+    .B  (stage2_n),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

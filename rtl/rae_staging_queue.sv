@@ -10,7 +10,7 @@ module rae_staging_queue
   // Unpack side, up to four entries a cycle, oldest in lane 0
   input  logic [3:0]           write_valid,
   input  entry_t [3:0]         write_entry,
-  output logic [1:0]           freed,          // entries that leave this cycle
+  output logic [1:0]           freed,          // entries that left in the previous cycle
 
   // Slice side
   output logic [1:0]           in_valid,
@@ -80,20 +80,34 @@ module rae_staging_queue
     end
   end
 
-  assign freed = send_count;
-
-  // CONTROL
+  // Freed entries are reported a cycle late, so the unpack's count of free
+  // space never runs ahead of the queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head     <= '0;
-      count    <= '0;
-      credit   <= 6'(CREDITS);
-      in_valid <= 2'b00;
+      freed <= 2'd0;
     end else begin
-      head     <= head + INDEX_W'(send_count);
-      count    <= count + COUNT_W'(write_count) - COUNT_W'(send_count);
-      credit   <= credit - {4'b0, send_count} + {5'b0, in_credit};
-      in_valid <= {send_count[1], send_count != 2'd0};
+      freed <= send_count;
+    end
+  end
+
+  // CONTROL
+  // A returned credit is registered before it is counted, so that the wire
+  // from a back-row slice ends at a flop. It only comes back a cycle later.
+  logic credit_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head          <= '0;
+      count         <= '0;
+      credit        <= 6'(CREDITS);
+      credit_return <= 1'b0;
+      in_valid      <= 2'b00;
+    end else begin
+      head          <= head + INDEX_W'(send_count);
+      count         <= count + COUNT_W'(write_count) - COUNT_W'(send_count);
+      credit        <= credit - {4'b0, send_count} + {5'b0, credit_return};
+      credit_return <= in_credit;
+      in_valid      <= {send_count[1], send_count != 2'd0};
     end
   end
 
@@ -128,7 +142,7 @@ module rae_staging_queue
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) 5'(count) + 5'(write_count) <= 5'(STAGING_DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 5'(count) + 5'(write_count) <= 5'(STAGING_DEPTH))
     else $error("staging queue overflow");
 
 endmodule

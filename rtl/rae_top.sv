@@ -283,14 +283,14 @@ module rae_top
   localparam int RESET_QUEUE0  = RESET_MEM0 + SLICES;
   localparam int RESET_UNITS   = RESET_QUEUE0 + SLICES;
 
-  logic                   reset_slice_n;
+  logic [SLICES-1:0]      reset_slice_n;  // one register for each slice, placed towards its pin
   logic                   reset_stage1_n;
   logic                   reset_stage2_n;
   logic [RESET_UNITS-1:0] reset_unit_n;   // one register for each unit, placed beside it
 
   always_ff @(posedge core_clk) begin
-    reset_slice_n  <= core_reset_n;
-    reset_stage1_n <= reset_slice_n;
+    reset_slice_n  <= {SLICES{core_reset_n}};
+    reset_stage1_n <= reset_slice_n[0];
     reset_stage2_n <= reset_stage1_n;
     reset_unit_n   <= {RESET_UNITS{reset_stage2_n}};
   end
@@ -304,8 +304,21 @@ module rae_top
   logic         flit_last;
   logic [15:0]  flit_user;
 
+  // A copy of core_ready beside the receive port, so that the port's ready and
+  // the flit count do not wait on the far configuration block. The port opens
+  // and closes a cycle after the configuration says so.
+  logic rx_enable;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_unit_n[RESET_RX]) begin
+      rx_enable <= 1'b0;
+    end else begin
+      rx_enable <= core_ready;
+    end
+  end
+
   // The synchronized reset closes the receive port at once, ahead of the distributed unit resets
-  assign rx_tready = rx_in_ready & core_ready & core_reset_n;
+  assign rx_tready = rx_in_ready & rx_enable & core_reset_n;
 
   rae_reg_slice #(
     .WIDTH (529)
@@ -313,7 +326,7 @@ module rae_top
     .clk       (core_clk),
     .rst_n     (reset_unit_n[RESET_RX]),
     .scan_en   (scan_en),
-    .in_valid  (rx_tvalid & core_ready),
+    .in_valid  (rx_tvalid & rx_enable & core_reset_n),
     .in_ready  (rx_in_ready),
     .in_data   ({rx_tdata, rx_tlast, rx_tuser}),
     .out_valid (flit_valid),
@@ -445,9 +458,11 @@ module rae_top
 
   // REPLY GATHER
   logic [SLICES-1:0]       gather_valid;
-  logic [8:0]              gather_addr;
+  logic [SLICES-1:0][8:0]  gather_addr;
   logic [SLICES-1:0]       gather_rvalid;
   logic [SLICES-1:0][63:0] gather_rdata;
+  logic [SLICES-1:0]       slice_gather_rvalid;
+  logic [SLICES-1:0][63:0] slice_gather_rdata;
   logic                    reply_valid;
   logic                    reply_ready;
   logic [511:0]            reply_data;
@@ -480,7 +495,60 @@ module rae_top
     .reply_user       (reply_user)
   );
 
+  // GATHER RESPONSE REGISTERS
+  // The back row's read data take one more register, placed towards the
+  // slice, because they cross the front row before they reach the band. The
+  // gather takes each slice's responses in order, whatever their latency.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_response
+    if (slice % 2 == 0) begin : g_back
+      always_ff @(posedge core_clk) begin
+        if (!reset_unit_n[RESET_GATHER]) begin
+          gather_rvalid[slice] <= 1'b0;
+        end else begin
+          gather_rvalid[slice] <= slice_gather_rvalid[slice];
+        end
+      end
+
+      always_ff @(posedge core_clk) begin
+        if (slice_gather_rvalid[slice]) begin
+          gather_rdata[slice] <= slice_gather_rdata[slice];
+        end
+      end
+    end else begin : g_front
+      assign gather_rvalid[slice] = slice_gather_rvalid[slice];
+      assign gather_rdata[slice]  = slice_gather_rdata[slice];
+    end
+  end
+
+  // GATHER REQUEST REGISTERS
+  // One more register stage for each slice's read request, placed towards
+  // that slice. The gather counts a read as outstanding from its issue, so
+  // the extra cycle only adds latency.
+  logic [SLICES-1:0]      slice_gather_valid;
+  logic [SLICES-1:0][8:0] slice_gather_addr;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_unit_n[RESET_GATHER]) begin
+      slice_gather_valid <= '0;
+    end else begin
+      slice_gather_valid <= gather_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (gather_valid[slice]) begin
+        slice_gather_addr[slice] <= gather_addr[slice];
+      end
+    end
+  end
+
   // REPLY REGISTER SLICE
+  // The reply port closes on the first edge of a core reset, ahead of the unit reset
+  logic rpl_slice_valid;
+
+  assign rpl_tvalid = rpl_slice_valid & core_reset_n;
+
   rae_reg_slice #(
     .WIDTH (529)
   ) u_rpl_slice (
@@ -490,8 +558,8 @@ module rae_top
     .in_valid  (reply_valid),
     .in_ready  (reply_ready),
     .in_data   ({reply_data, reply_last, reply_user}),
-    .out_valid (rpl_tvalid),
-    .out_ready (rpl_tready),
+    .out_valid (rpl_slice_valid),
+    .out_ready (rpl_tready & core_reset_n),
     .out_data  ({rpl_tdata, rpl_tlast, rpl_tuser})
   );
 
@@ -620,6 +688,7 @@ module rae_top
     .clk           (core_clk),
     .rst_n         (reset_unit_n[RESET_MEM0 + 0]),
     .scan_en       (scan_en),
+    .port_open     (core_reset_n),
     .slice_arvalid (slice_arvalid[0]),
     .slice_arready (slice_arready[0]),
     .slice_araddr  (slice_araddr[0]),
@@ -685,6 +754,7 @@ module rae_top
     .clk           (core_clk),
     .rst_n         (reset_unit_n[RESET_MEM0 + 1]),
     .scan_en       (scan_en),
+    .port_open     (core_reset_n),
     .slice_arvalid (slice_arvalid[1]),
     .slice_arready (slice_arready[1]),
     .slice_araddr  (slice_araddr[1]),
@@ -750,6 +820,7 @@ module rae_top
     .clk           (core_clk),
     .rst_n         (reset_unit_n[RESET_MEM0 + 2]),
     .scan_en       (scan_en),
+    .port_open     (core_reset_n),
     .slice_arvalid (slice_arvalid[2]),
     .slice_arready (slice_arready[2]),
     .slice_araddr  (slice_araddr[2]),
@@ -815,6 +886,7 @@ module rae_top
     .clk           (core_clk),
     .rst_n         (reset_unit_n[RESET_MEM0 + 3]),
     .scan_en       (scan_en),
+    .port_open     (core_reset_n),
     .slice_arvalid (slice_arvalid[3]),
     .slice_arready (slice_arready[3]),
     .slice_araddr  (slice_araddr[3]),
@@ -880,6 +952,7 @@ module rae_top
     .clk           (core_clk),
     .rst_n         (reset_unit_n[RESET_MEM0 + 4]),
     .scan_en       (scan_en),
+    .port_open     (core_reset_n),
     .slice_arvalid (slice_arvalid[4]),
     .slice_arready (slice_arready[4]),
     .slice_araddr  (slice_araddr[4]),
@@ -945,6 +1018,7 @@ module rae_top
     .clk           (core_clk),
     .rst_n         (reset_unit_n[RESET_MEM0 + 5]),
     .scan_en       (scan_en),
+    .port_open     (core_reset_n),
     .slice_arvalid (slice_arvalid[5]),
     .slice_arready (slice_arready[5]),
     .slice_araddr  (slice_araddr[5]),
@@ -1009,7 +1083,7 @@ module rae_top
   // SLICES
   rae_slice u_slice0 (
     .core_clk        (core_clk),
-    .core_rst_n      (reset_slice_n),
+    .core_rst_n      (reset_slice_n[0]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .scan_in         (scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -1019,10 +1093,10 @@ module rae_top
     .in_credit       (slice_in_credit[0]),
     .done_valid      (done_valid[0]),
     .done_batch      (done_batch[0]),
-    .gather_valid    (gather_valid[0]),
-    .gather_addr     (gather_addr),
-    .gather_rvalid   (gather_rvalid[0]),
-    .gather_rdata    (gather_rdata[0]),
+    .gather_valid    (slice_gather_valid[0]),
+    .gather_addr     (slice_gather_addr[0]),
+    .gather_rvalid   (slice_gather_rvalid[0]),
+    .gather_rdata    (slice_gather_rdata[0]),
     .cfg_arcache     (cfg_arcache),
     .cfg_awcache     (cfg_awcache),
     .cfg_arprot      (cfg_arprot),
@@ -1060,7 +1134,7 @@ module rae_top
 
   rae_slice u_slice1 (
     .core_clk        (core_clk),
-    .core_rst_n      (reset_slice_n),
+    .core_rst_n      (reset_slice_n[1]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .scan_in         (scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -1070,10 +1144,10 @@ module rae_top
     .in_credit       (slice_in_credit[1]),
     .done_valid      (done_valid[1]),
     .done_batch      (done_batch[1]),
-    .gather_valid    (gather_valid[1]),
-    .gather_addr     (gather_addr),
-    .gather_rvalid   (gather_rvalid[1]),
-    .gather_rdata    (gather_rdata[1]),
+    .gather_valid    (slice_gather_valid[1]),
+    .gather_addr     (slice_gather_addr[1]),
+    .gather_rvalid   (slice_gather_rvalid[1]),
+    .gather_rdata    (slice_gather_rdata[1]),
     .cfg_arcache     (cfg_arcache),
     .cfg_awcache     (cfg_awcache),
     .cfg_arprot      (cfg_arprot),
@@ -1111,7 +1185,7 @@ module rae_top
 
   rae_slice u_slice2 (
     .core_clk        (core_clk),
-    .core_rst_n      (reset_slice_n),
+    .core_rst_n      (reset_slice_n[2]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .scan_in         (scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -1121,10 +1195,10 @@ module rae_top
     .in_credit       (slice_in_credit[2]),
     .done_valid      (done_valid[2]),
     .done_batch      (done_batch[2]),
-    .gather_valid    (gather_valid[2]),
-    .gather_addr     (gather_addr),
-    .gather_rvalid   (gather_rvalid[2]),
-    .gather_rdata    (gather_rdata[2]),
+    .gather_valid    (slice_gather_valid[2]),
+    .gather_addr     (slice_gather_addr[2]),
+    .gather_rvalid   (slice_gather_rvalid[2]),
+    .gather_rdata    (slice_gather_rdata[2]),
     .cfg_arcache     (cfg_arcache),
     .cfg_awcache     (cfg_awcache),
     .cfg_arprot      (cfg_arprot),
@@ -1162,7 +1236,7 @@ module rae_top
 
   rae_slice u_slice3 (
     .core_clk        (core_clk),
-    .core_rst_n      (reset_slice_n),
+    .core_rst_n      (reset_slice_n[3]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .scan_in         (scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -1172,10 +1246,10 @@ module rae_top
     .in_credit       (slice_in_credit[3]),
     .done_valid      (done_valid[3]),
     .done_batch      (done_batch[3]),
-    .gather_valid    (gather_valid[3]),
-    .gather_addr     (gather_addr),
-    .gather_rvalid   (gather_rvalid[3]),
-    .gather_rdata    (gather_rdata[3]),
+    .gather_valid    (slice_gather_valid[3]),
+    .gather_addr     (slice_gather_addr[3]),
+    .gather_rvalid   (slice_gather_rvalid[3]),
+    .gather_rdata    (slice_gather_rdata[3]),
     .cfg_arcache     (cfg_arcache),
     .cfg_awcache     (cfg_awcache),
     .cfg_arprot      (cfg_arprot),
@@ -1213,7 +1287,7 @@ module rae_top
 
   rae_slice u_slice4 (
     .core_clk        (core_clk),
-    .core_rst_n      (reset_slice_n),
+    .core_rst_n      (reset_slice_n[4]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .scan_in         (scan_in[4*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -1223,10 +1297,10 @@ module rae_top
     .in_credit       (slice_in_credit[4]),
     .done_valid      (done_valid[4]),
     .done_batch      (done_batch[4]),
-    .gather_valid    (gather_valid[4]),
-    .gather_addr     (gather_addr),
-    .gather_rvalid   (gather_rvalid[4]),
-    .gather_rdata    (gather_rdata[4]),
+    .gather_valid    (slice_gather_valid[4]),
+    .gather_addr     (slice_gather_addr[4]),
+    .gather_rvalid   (slice_gather_rvalid[4]),
+    .gather_rdata    (slice_gather_rdata[4]),
     .cfg_arcache     (cfg_arcache),
     .cfg_awcache     (cfg_awcache),
     .cfg_arprot      (cfg_arprot),
@@ -1264,7 +1338,7 @@ module rae_top
 
   rae_slice u_slice5 (
     .core_clk        (core_clk),
-    .core_rst_n      (reset_slice_n),
+    .core_rst_n      (reset_slice_n[5]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .scan_in         (scan_in[5*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -1274,10 +1348,10 @@ module rae_top
     .in_credit       (slice_in_credit[5]),
     .done_valid      (done_valid[5]),
     .done_batch      (done_batch[5]),
-    .gather_valid    (gather_valid[5]),
-    .gather_addr     (gather_addr),
-    .gather_rvalid   (gather_rvalid[5]),
-    .gather_rdata    (gather_rdata[5]),
+    .gather_valid    (slice_gather_valid[5]),
+    .gather_addr     (slice_gather_addr[5]),
+    .gather_rvalid   (slice_gather_rvalid[5]),
+    .gather_rdata    (slice_gather_rdata[5]),
     .cfg_arcache     (cfg_arcache),
     .cfg_awcache     (cfg_awcache),
     .cfg_arprot      (cfg_arprot),

@@ -5,6 +5,7 @@ module rae_top_mem_port
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
+  input  logic                         port_open,   // synchronized core reset, ahead of the unit reset
   // Slice side
   input  logic                         slice_arvalid,
   output logic                         slice_arready,
@@ -80,6 +81,21 @@ module rae_top_mem_port
   assign port_awburst = 2'b01;
   assign port_wstrb   = '1;
 
+  // PORT HANDSHAKES
+  // Every handshake at the pins closes on the first edge of a core reset,
+  // while the register slices themselves are reset a few cycles later.
+  logic ar_valid;
+  logic aw_valid;
+  logic w_valid;
+  logic r_ready;
+  logic b_ready;
+
+  assign port_arvalid = ar_valid & port_open;
+  assign port_awvalid = aw_valid & port_open;
+  assign port_wvalid  = w_valid & port_open;
+  assign port_rready  = r_ready & port_open;
+  assign port_bready  = b_ready & port_open;
+
   // AR CHANNEL
   rae_reg_slice #(
     .WIDTH (51)
@@ -90,8 +106,8 @@ module rae_top_mem_port
     .in_valid  (slice_arvalid),
     .in_ready  (slice_arready),
     .in_data   ({slice_araddr, slice_arid, slice_arcache, slice_arprot}),
-    .out_valid (port_arvalid),
-    .out_ready (port_arready),
+    .out_valid (ar_valid),
+    .out_ready (port_arready & port_open),
     .out_data  ({port_araddr, port_arid, port_arcache, port_arprot})
   );
 
@@ -102,8 +118,8 @@ module rae_top_mem_port
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (port_rvalid),
-    .in_ready  (port_rready),
+    .in_valid  (port_rvalid & port_open),
+    .in_ready  (r_ready),
     .in_data   ({port_rdata, port_rid, port_rresp, port_rlast}),
     .out_valid (slice_rvalid),
     .out_ready (slice_rready),
@@ -120,8 +136,8 @@ module rae_top_mem_port
     .in_valid  (slice_awvalid),
     .in_ready  (slice_awready),
     .in_data   ({slice_awaddr, slice_awid, slice_awcache, slice_awprot}),
-    .out_valid (port_awvalid),
-    .out_ready (port_awready),
+    .out_valid (aw_valid),
+    .out_ready (port_awready & port_open),
     .out_data  ({port_awaddr, port_awid, port_awcache, port_awprot})
   );
 
@@ -135,8 +151,8 @@ module rae_top_mem_port
     .in_valid  (slice_wvalid),
     .in_ready  (slice_wready),
     .in_data   ({slice_wdata, slice_wlast}),
-    .out_valid (port_wvalid),
-    .out_ready (port_wready),
+    .out_valid (w_valid),
+    .out_ready (port_wready & port_open),
     .out_data  ({port_wdata, port_wlast})
   );
 
@@ -147,8 +163,8 @@ module rae_top_mem_port
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (port_bvalid),
-    .in_ready  (port_bready),
+    .in_valid  (port_bvalid & port_open),
+    .in_ready  (b_ready),
     .in_data   ({port_bid, port_bresp}),
     .out_valid (slice_bvalid),
     .out_ready (slice_bready),
