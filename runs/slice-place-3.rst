@@ -24,8 +24,7 @@ registers of the write channel's register slice:
 
 ::
 
-   [INFO LPN-0116] The worst path runs from mem_wready to
-   u_arbiter.u_w_slice.main_data\[184\]$_DFFE_PP_/D, with slack -21.536.
+   mem_wready -> u_arbiter.u_w_slice.main_data[184]/D    slack -21.5 ps
 
 The placer had put the memory port's register slices far inside the slice.
 Measured from each pin to the farthest cell of its first stage (the register,

@@ -253,11 +253,10 @@ The busiest cuts are at the column boundaries, where a front-row bus shifts
 east into the odd port and the next back-row bus shifts west into the even
 port through the same stretch of band.
 
-The router's summary of the last run::
-
-   Total         20764087       4539058           21.86%            10 / 12 / 14612
-   [INFO GRT-9011] Tightest area (483.4, 68.4) (485.6, 70.7) um: 151% of what
-   detailed routing can fill; 0.9% of the die is above 100%.
+The router's summary of the last run: 20,764,087 tracks of resource, 4,539,058
+used (21.9%), 14,612 tracks of overflow. The tightest area, at (483.4, 68.4)
+to (485.6, 70.7) um, asks 151% of what detailed routing can fill, and 0.9% of
+the die is above 100%.
 
 The congestion map (``build/rae_top/layout/congestion.png``, drawn by
 ``scripts/cut_counts.py`` from the guides) shows the rest in the lowest rows of
