@@ -180,7 +180,7 @@ module rae_mem_model
           fail($sformatf("%s arcache %h arprot %h match no configuration", name(), arcache, arprot));
         request.address = araddr;
         request.line = read_line(araddr);
-        request.due = now + memory_latency - 1;
+        request.due = now + read_latency - 1;
         request.error = error_page.exists(araddr[39:12]);
         read_queue[arid].push_back(request);
         lines_read++;
@@ -269,7 +269,7 @@ module rae_mem_model
         data = w_queue.pop_front();
         response.address = request.address;
         response.line = data.line;
-        response.due = (request.cycle > data.cycle ? request.cycle : data.cycle) + memory_latency - 1;
+        response.due = (request.cycle > data.cycle ? request.cycle : data.cycle) + write_latency - 1;
         response.error = error_page.exists(request.address[39:12]);
         write_queue[request.id].push_back(response);
       end

@@ -698,6 +698,8 @@ module rae_tb;
           records[index][85:81] = 5'd30 - 5'(index % 8);
       send_records(new_tag(), records);
     end
+    wait_idle();
+    table_and_holds();
     finish_run();
   endtask
 
@@ -715,6 +717,71 @@ module rae_tb;
     random_batch(records, pages, 32, 4);
     send_records(new_tag(), records);
     finish_run();
+  endtask
+
+  // PAGE TABLE AND HOLDS
+  task automatic table_and_holds();
+    record_t   records [$];
+    bit [27:0] pages [$];
+    bit [27:0] table_pages [6][17];
+    bit [27:0] held_pages [6][20];
+    bit [27:0] hot_pages [6][2];
+
+    // Seventeen pages a slice in turn, so that each record finds the table full and drains its oldest entry
+    for (int slice = 0; slice < 6; slice++) begin
+      random_pages(pages, 17, slice);
+      foreach (pages[index])
+        table_pages[slice][index] = pages[index];
+    end
+    records.delete();
+    for (int index = 0; index < 42; index++)
+      for (int slice = 0; slice < 6; slice++)
+        records.push_back(make_record(table_pages[slice][index % 17], 9'(random_below(512)),
+                                      random_opcode(), random_operand()));
+    for (int slot = 0; slot < 32; slot++) begin
+      records[slot * 7 + 3][86] = 1;
+      records[slot * 7 + 3][85:81] = 5'(slot);
+    end
+    send_records(new_tag(), records);
+    wait_idle();
+
+    // Reads answer early and writes late, so every hold of each slice is taken
+    read_latency = 10;
+    write_latency = 400;
+    for (int slice = 0; slice < 6; slice++) begin
+      random_pages(pages, 20, slice);
+      foreach (pages[index])
+        held_pages[slice][index] = pages[index];
+    end
+    for (int round = 0; round < 2; round++) begin
+      records.delete();
+      for (int index = 0; index < 20; index++)
+        for (int slice = 0; slice < 6; slice++)
+          records.push_back(make_record(held_pages[slice][index], 9'(random_below(512)),
+                                        random_opcode(), random_operand(), records.size() < 32,
+                                        records.size() < 32 ? 5'(records.size()) : 5'd0));
+      send_records(new_tag(), records);
+      wait_idle();
+    end
+
+    // Two hot pages in each slice and batch, so that every table entry waits for a hold
+    write_latency = 250;
+    for (int slice = 0; slice < 6; slice++) begin
+      random_pages(pages, 2, slice);
+      hot_pages[slice][0] = pages[0];
+      hot_pages[slice][1] = pages[1];
+    end
+    for (int batch = 0; batch < 20; batch++) begin
+      records.delete();
+      for (int slice = 0; slice < 6; slice++)
+        for (int hot = 0; hot < 2; hot++)
+          records.push_back(make_record(hot_pages[slice][hot], random_percent(50) ? 9'd3 : 9'd200,
+                                        random_opcode(), random_operand(), 1, 5'(records.size())));
+      send_records(new_tag(), records);
+    end
+    wait_idle();
+    read_latency = 96;
+    write_latency = 96;
   endtask
 
   // RUN: BACK-PRESSURE AND RANDOM MIX

@@ -34,7 +34,8 @@ package rae_tb_pkg;
   localparam bit [14:0] ATTR_MASK  = 15'h77FF;
 
   // BENCH SETTINGS
-  int  memory_latency = 96;
+  int  read_latency = 96;
+  int  write_latency = 96;
   bit  memory_backpressure = 0;
   bit  reply_backpressure = 0;
   int  rx_gap_percent = 0;
