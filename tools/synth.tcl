@@ -48,6 +48,10 @@ set_design_rules -same_polarity
 set rtl_dir [file dirname [lindex $rtl_files end]]
 if {$level eq "rae_top"} {
     read_rtl -top rae_top -blackbox rae_slice -library_dir $rtl_dir {*}$rtl_files
+
+    # The CSR block stays a module of its own, so that its gates keep its
+    # instance name and the layout can hold them under the AHB pins.
+    set_keep_hierarchy -in_place rae_csr
 } else {
     read_rtl -top rae_slice -library_dir $rtl_dir {*}$rtl_files
 }
