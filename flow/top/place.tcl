@@ -119,12 +119,13 @@ for {set slice 0} {$slice < 6} {incr slice} {
     [named "^g_queue\\\\?\\\[$slice\\\\?\\\]\\.u_queue\\."]
 }
 
-# The CSR block sits in the north band under the AHB pins. Its gates lost
-# their names in synthesis, so every gate whose nets reach only CSR cells and
-# AHB pins joins the region too, in two passes for gates behind gates.
+# The CSR block sits in the north band under the AHB pins. Synthesis keeps it
+# as a module, so its gates carry its instance name. Any other gate whose nets
+# reach only CSR cells and AHB pins joins the region too, in two passes for
+# gates behind gates.
 lassign [pin_span {^ahb_}] x_low x_high
 guide csr [expr {$x_low - [dbu 20.0]}] $back_top [expr {$x_high + [dbu 20.0]}] [$core yMax] \
-  [named {^u_csr\.}]
+  [named {^u_csr[./]}]
 set csr_region [$block findRegion csr]
 for {set pass 0} {$pass < 2} {incr pass} {
   set joined {}
