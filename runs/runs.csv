@@ -10,3 +10,8 @@ slice-place-3b,2026-12-22,5564aef+work,rae_slice,place,99832,27565,0.00,0.00,8.4
 top-synth-2,2026-12-22,ffbefb5+work,rae_top,synth,69305,174473.4,-63,,,,,"slice as a black box timed by its placed slow view; 22834 registers; slack is synthesis's own estimate, on u_core_reset_sync.u_stage2 to mem1_bready"
 top-place-2,2026-12-22,ffbefb5+work,rae_top,place,88350,15048.9,-21.99,-76.70,,,,"cells and area without taps and the six slices; 84 um south band, die 745.04 x 532.17 um; SS func, 5% OCV, 30 ps uncertainty, ideal clocks, slice slow view; SLVT 4.84%; core chains of at most 988 flops; estimates"
 top-groute-2,2026-12-22,ffbefb5+work,rae_top,groute,88350,15048.9,-357.47,-44414.51,,31636,,"global routes of top-place-2 with their own parasitics; 1.9% of the die above 100%; a netlist differing in one register input gave 4149 tracks and -182.03 ps with the same flow"
+slice-place-4,2026-12-22,6343736,rae_slice,place,101942,27979,0.00,0.00,8.07,,,"clean build as CI runs it, lane with the R beat queue; synthesis 92067 cells, 35396 registers; SLVT 0%; 40 chains of 884 or 885 flops; die 221.616 x 205.200 um; setup met at SS func and shift, ideal clocks; hold figure is the worst at SS"
+top-place-3a,2026-12-22,6343736,rae_top,place,87414,,-243.78,-243.78,,,,"clean build as CI runs it; worst path u_csr.data_address to ahb_hrdata[1]: the CSR's unnamed read-mux gates landed in the south band; SLVT 6.56%; die 751.086 x 536.490 um"
+top-groute-3a,2026-12-22,6343736,rae_top,groute,87414,,-447.70,-102727.37,,32883,,"global routes of top-place-3a"
+top-place-3b,2026-12-22,0eac118,rae_top,place,88160,,0.00,0.00,,,,"CSR kept as a module in synthesis (69070 cells, 22834 registers), so its 416 cells take the north region; SLVT 4.55%; SS func, ideal clocks, slice slow view"
+top-groute-3b,2026-12-22,0eac118,rae_top,groute,88160,,-268.66,-114802.77,,34773,,"global routes of top-place-3b; worst ends are staging-queue entries (-266 ps); fabric_clk met by +425 ps; 3.4% of the die above 100%"
