@@ -63,3 +63,38 @@ band's crowded cuts. The band's logic (the port register slices and the
 staging queues, about 22,800 flops) is the next thing to reduce or spread
 before detailed routing is tried. No clock tree, hold repair or detailed
 route was run.
+
+Band cut counts
+---------------
+
+Wires crossing vertical cuts of the south band on M4 and M6, from the guides of
+``top-groute-3b``, against the band's free tracks (1,749 on M4 and 1,147 on M6
+between the straps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut x (um)
+     - 33.1
+     - 143.9
+     - 254.7
+     - 264.7
+     - 375.5
+     - 486.3
+     - 496.3
+     - 607.1
+     - 717.9
+   * - M4 and M6 use
+     - 30.6%
+     - 37.7%
+     - 59.3%
+     - 58.1%
+     - 52.8%
+     - 57.4%
+     - 65.1%
+     - 31.6%
+     - 7.4%
+
+The cuts themselves have room, so the overflow is local: it sits in the lowest
+rows of the band, where the port register slices meet their pins, and at the
+mouths of the channels (``doc/images/rae_top_congestion.png``).

@@ -12,40 +12,47 @@ slice `rae_slice`, with 108 SRAM macros.
 
 ![Placed top level: six slices in two rows, south band with the port logic](doc/images/rae_top_placed.png)
 
-The picture is the placed top of run `top-place-2` (745.04 x 532.17 um). The
-design is **not signed off**: it has been placed at both levels, and clock
-trees, routing and the sign-off run are the next work.
+The picture is the placed top of run `top-place-3b`. The design is **not
+signed off**: both levels are placed at full size, and clock trees, routing and
+the whole sign-off run are the next work.
 
 ## Targets and results
 
 Figures at placement use ideal clocks, wires estimated from placement and the
-kit's typical-only SRAM views, so every slack below is an estimate. Runs are
-listed in `runs/runs.csv`, each with a record in `runs/`.
+kit's typical-only SRAM views, so every slack below is an estimate. Each run is
+a row of `runs/runs.csv` with a record in `runs/`. The slice figures are from
+the clean build at commit 6343736 (`slice-place-4`), the top's from
+`top-place-3b` at commit 0eac118.
 
-| Target | Limit | Measured | Run, commit | State |
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C (slice) | 952 ps, WNS >= 0 | WNS +7.8 ps, TNS 0 at placement | `slice-place-3b`, 5564aef | met at placement |
-| Core clock, setup at SS (top) | 952 ps, WNS >= 0 | WNS -22 ps at placement, -357 ps on the global routes | `top-place-2`, `top-groute-2`, ffbefb5 | open |
-| Hold at FF | 8 ps uncertainty, slack >= 0 | slice -13.8 ps at SRAM pins (no tree yet) | `slice-place-3b` | open |
-| Fabric clock | 500 MHz, 60 ps uncertainty | timed with the top, no failing fabric path reported | `top-place-2` | open until routed |
-| Scan shift | 100 MHz | constraints for both levels; not timed on a layout | | open |
-| SLVT share | at most 25% of cells | slice 0%, top 4.8% | `slice-place-3b`, `top-place-2` | met |
-| Slice starting utilization | 62% | 62% at floorplan, 64.2% placed; slice 220.32 x 203.04 um | `slice-place-3b` | met |
-| Top channels between slices | at most 14 um | 9.99 um vertical, 13.77 um horizontal | `top-place-2` | met |
-| Outline | 1.4:1 | 745.04 x 532.17 um (1.400) | `top-place-2` | met |
-| Pin sides and order, routing layers, scan chains | requirements, section 4 | floorplan check passes at both levels | `make check-slice check-top` | met |
-| Scan chains | about 1,000 flops at most | slice 40 chains of 865, top 23 core chains of at most 988 | `slice-place-3b`, `top-place-2` | met |
-| Global route of the top | no overflow | 31,636 tracks, 1.9% of the die above 100% | `top-groute-2` | open |
+| Core clock, setup at SS 0.63 V 100 C, slice | 952 ps | WNS 0 (worst +36.6 ps), TNS 0, func; shift met | `slice-place-4` | met at placement |
+| Core clock, setup at SS, top | 952 ps | WNS 0 at placement; -268.7 ps on the global routes; -188 ps when the placed DEF is timed again with the kit's default wire model | `top-place-3b`, `top-groute-3b` | open |
+| Hold | 8 ps uncertainty | +8.1 ps (slice) and +22 ps (top, shift) at SS; FF not yet timed with a clock tree | `slice-place-4`, `top-place-3b` | open |
+| Fabric clock | 500 MHz, 60 ps uncertainty | met by 425 ps on the global routes | `top-groute-3b` | met before routing |
+| Scan shift | 100 MHz | setup met at both levels at placement | `slice-place-4`, `top-place-3b` | met at placement |
+| Port budgets, drivers and loads | requirements, section 3 | early sign-off's sdc, constrained and exceptions checks pass at both levels | CI | met |
+| SLVT share | at most 25% of cells | slice 0%, top 4.55% | `slice-place-4`, `top-place-3b` | met |
+| Slice starting utilization | 62% | 62% at floorplan, 64.1% placed; slice 221.62 x 205.20 um | `slice-place-4` | met |
+| Top channels between slices | at most 14 um | 9.99 um vertical, 13.77 um horizontal | `top-place-3b` | met |
+| Outline | 1.4:1 | 751.09 x 536.49 um | `top-place-3b` | met |
+| Pin sides and order, routing layers, scan chains | requirements, section 4 | the floorplan check passes at both levels | `make check-slice check-top` | met |
+| Scan chain length | about 1,000 flops | slice 40 chains of 884 or 885, top 23 core chains of at most 988 | `slice-place-4`, `top-place-3b` | met |
+| Global route of the top | no overflow | 34,773 tracks, 3.4% of the die above 100% | `top-groute-3b` | open |
 | Static IR drop | 3% per rail (1% slice, 2% top) | not measured | | open |
-| Sustained workload | at least 2,976 updates per 1,000 cycles | 2,555 | bench `+test=workload`, 6343736 | missed |
-| Testbench | every run passes | 10 of 10 in four-state and in Verilator | `make bench`, sign-off bench | met |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83%), control passes | sign-off mutants | missed, pending |
-| Size | planned 330,000 cells, 108 SRAMs | slice about 92,000 cells, top 69,000, 108 SRAMs | `slice-synth-2`, `top-synth-2` | planned size corrected |
+| Sustained workload | at least 2,976 updates per 1,000 cycles | 2,574 | sign-off bench, commit e51c02d | missed |
+| Testbench | every run passes | 10 of 10, in the four-state simulator and in Verilator | sign-off bench | met |
+| Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, commit e51c02d | met |
+| Mutants, slice | 85% of 30, 70% of 20 in control | 21 of 30, control passes | sign-off mutants, commit e51c02d | missed, pending |
+| Size | planned 330,000 cells, 108 SRAMs | slice 92,067 cells, top 69,070, 621,000 in all, 108 SRAMs | synthesis in `slice-place-4`, `top-place-3b` | planned size corrected |
 
 The workload misses line rate because the page table stalls on the bucket
 store's write hold while lane pair reads take both banks, together with uneven
 page hashing across slices. The lanes are idle most of the time. The next step
-is the bucket store's bank sharing (doc/plan.rst, Throughput).
+is the bucket store's bank sharing (doc/plan.rst, Throughput). The top's
+global routes overflow in the south band, where the port register slices and
+staging queues hold about 22,800 flops; they have to be reduced or spread
+before detailed routing.
 
 ## Building and testing
 
