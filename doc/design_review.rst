@@ -188,14 +188,14 @@ a bench test, and each is now part of the specification.
        eight cycles.
      - ``core_reset``
    * - C5
-     - At 62% the synthesized slice is 220.32 x 203.04 um
-       (``slice-place-3``), not 160 x 147 um, so six slices and their
+     - At 62% the synthesized slice is 221.62 x 205.20 um
+       (``slice-place-4``), not 160 x 147 um, so six slices and their
        channels overrun the planned 528 x 377 um die, and the plan's pin
        bound no longer matches the height.
      - high
-     - The die follows from the slice abstract at 1.4:1, 745.04 x 532.17 um.
-       The west and east pins stay below 459.31 um, and the revised outline
-       gives up 21.33 um.
+     - The die follows from the slice abstract at 1.4:1, 751.09 x 536.49 um.
+       The west and east pins stay below 463.05 um, and the revised outline
+       gives up 21.60 um.
      - ``top-place-2``, floorplan check
    * - C6
      - At 50 um the south band could not hold the top's logic. Its busiest
@@ -204,5 +204,5 @@ a bench test, and each is now part of the specification.
        a 70 um band overflowed by 128,098 tracks.
      - high
      - The south band is 84 um. Its height is not settled, since the routes
-       of ``top-place-2`` still overflow by 31,636 tracks.
-     - ``top-groute-1``, ``top-place-2``
+       of ``top-place-3b`` still overflow by 34,773 tracks.
+     - ``top-groute-1``, ``top-place-2``, ``top-groute-3b``

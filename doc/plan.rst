@@ -656,11 +656,12 @@ The slice core is sized from the synthesized netlist for 62% starting
 utilization over cells and macros, with every flop counted as the scan flop
 that it becomes and the height 0.92 of the width. Its edges sit on a 2.16 um
 grid with a 2.16 um margin to the outline. For the netlist of
-``slice-synth-2`` this gives a core of 216.00 x 198.72 um and an outline of
-220.32 x 203.04 um (``slice-place-3``). Of the core's 42,924 um2, 62% is
+``slice-synth-2`` this gave a core of 216.00 x 198.72 um and an outline of
+220.32 x 203.04 um (``slice-place-3``). Of that core's 42,924 um2, 62% is
 26,613 um2. The macros take 7,584 um2 of it, which leaves about 19,000 um2 for
-about 90,600 cells, or 0.21 um2 a cell. After its port buffers and repair the
-placed slice stands at 64.2% (``slice-place-3b``).
+about 90,600 cells, or 0.21 um2 a cell. The lane's R beat queue brought the
+netlist to 92,067 cells, and the outline to 221.62 x 205.20 um
+(``slice-place-4``), which places at 64.1%.
 
 The outline is computed from the netlist, so it moves with the RTL, and the
 die follows from the slice abstract. The first estimate of 160 x 147 um
@@ -671,7 +672,7 @@ Die
 
 From south to north the die holds the south band, the front row, the
 horizontal channel, the back row and the north band. The figures are those of
-the latest top placement (``top-place-2``). The revised column is derived
+the latest top placement (``top-place-3b``). The revised column is derived
 from the same floorplan rules (see Revised outline).
 
 .. list-table::
@@ -681,26 +682,26 @@ from the same floorplan rules (see Revised outline).
      - Base outline
      - Revised outline
    * - Die
-     - 745.04 x 532.17 um
-     - 745.04 x 510.84 um
+     - 751.09 x 536.49 um
+     - 751.09 x 514.89 um
    * - South band
      - 83.97 um
      - 83.97 um
    * - Front and back rows
-     - 203.04 um each
-     - 203.04 um each
+     - 205.20 um each
+     - 205.20 um each
    * - Horizontal channel
      - 13.77 um
      - 9.72 um
    * - North band
      - 28.35 um
-     - 11.07 um
+     - 10.80 um
    * - Vertical channels
      - 9.99 um
      - 9.99 um
    * - West and east margins
-     - 32.05 um
-     - 32.05 um
+     - 33.13 um
+     - 33.13 um
 
 - The south band holds the port register slices, unpack, staging queues,
   batch table, reply gather, and the fan-in of every bus into the south pin
@@ -710,9 +711,9 @@ from the same floorplan rules (see Revised outline).
 - The channels are 10 um between the columns and 14 um between the rows,
   rounded down to the placement grid.
 
-The rows set the height: 83.97 + 2 x 203.04 + 13.77 + 28.35 = 532.17 um, in
-whole rows. At 1.4:1 the width is 745.04 um. The three columns and their two
-channels take 3 x 220.32 + 2 x 9.99 = 680.94 um, which leaves 32.05 um at the
+The rows set the height: 83.97 + 2 x 205.20 + 13.77 + 28.35 = 536.49 um, in
+whole rows. At 1.4:1 the width is 751.09 um. The three columns and their two
+channels take 3 x 221.62 + 2 x 9.99 = 684.83 um, which leaves 33.13 um at the
 west and east edges for the clock, reset, scan and flag pins.
 
 The south band was planned at 40 um, and the second review made it 50 um so
@@ -723,10 +724,10 @@ against 1,721 free M4 and M6 tracks (``top-groute-1``). At 70 um the band
 has 2,405 free tracks, and its busiest cut used 1,424 of them, 59%. Later the
 top's logic was kept out of the rows and channels by a soft blockage. With
 all of it in a 70 um band the band itself overflowed by 128,098 tracks, so it
-is now 84 um (``top-place-2``). That run still overflows by 31,636 tracks on
-its global routes and misses setup there by 357 ps, and its results swing
-between netlists that differ in a few hundred cells, so the band's height is
-not settled yet. These figures rest on ideal clocks and the slice's placed
+is now 84 um (``top-place-2``). The latest run, with the CSR kept as a module
+(``top-groute-3b``), still overflows by 34,773 tracks on its global routes and
+misses setup there by 269 ps, and results have swung between netlists that
+differ in a few hundred cells, so the band's height is not settled yet. These figures rest on ideal clocks and the slice's placed
 view, and are estimates.
 
 Memory buses
@@ -764,9 +765,9 @@ interrupts and error flags on the east.
 
 Every west and east pin sits below 0.9 x 0.96 of the base height, less one pin
 pitch, so that it is also outside the northern tenth of the revised outline.
-With the base height of 532.17 um and the side pitch of 0.48 um, the bound is
-0.864 x 532.17 - 0.48 = 459.31 um. The revised height is 0.96 of the base in
-whole rows, 510.84 um, so its northern tenth starts at 459.76 um, and the
+With the base height of 536.49 um and the side pitch of 0.48 um, the bound is
+0.864 x 536.49 - 0.48 = 463.05 um. The revised height is 0.96 of the base in
+whole rows, 514.89 um, so its northern tenth starts at 463.40 um, and the
 pitch keeps the bound clear of that rounding. The floorplan check applies this
 bound to both outlines.
 
@@ -774,13 +775,13 @@ Revised outline
 ~~~~~~~~~~~~~~~
 
 As the requirements, section 6 (Outline change), set out, the revised outline
-gives up a strip of 4% of the height along the north edge, 21.33 um in whole
+gives up a strip of 4% of the height along the north edge, 21.60 um in whole
 rows. The slice databases and the RTL stay as they are, and only the top is
 re-placed, re-buffered and re-routed.
 
 - The back row moves 4.05 um south, so the horizontal channel becomes
   9.72 um.
-- The north band gives up the remaining 17.28 um and keeps 11.07 um.
+- The north band gives up the remaining 17.55 um and keeps 10.80 um.
 - The north pins move down with the edge and keep their order.
 - The south, east and west pins and the front row keep their exact positions.
 
@@ -884,7 +885,7 @@ shared between them, with 1% inside a slice and 2% in the top.
 The SRAMs count 3.0 mW for each ``fakeram_256x64`` and 2.2 mW for each
 ``fakeregfile_128x64``, so a slice's macros draw 6 x 3.0 + 12 x 2.2 = 44.4 mW.
 The first estimate gave a slice about 60 to 75 mW with its logic, for 50,000
-cells. Six such slices over the 745.04 x 532.17 um die (0.397 mm2) make about
+cells. Six such slices over the 751.09 x 536.49 um die (0.403 mm2) make about
 0.9 to 1.1 W/mm2 before the top's own logic. The slice figure has not been
 updated for the synthesized size, and all of these are estimates until the
 workload run gives the activity.
@@ -921,8 +922,8 @@ single-cycle loops named in the requirements, section 5 (Risks):
 
 Every other path, including each top-to-slice wire, runs from a flop to a
 flop and is expected to close at LVT. The placed slice met setup with no SLVT
-cell (``slice-place-3b``, +7.8 ps), and the placed top used 4.8% SLVT cells
-(``top-place-2``). Both rest on ideal clocks and typical-only SRAM views, and
+cell (``slice-place-4``), and the placed top used 4.55% SLVT cells
+(``top-place-3b``). Both rest on ideal clocks and typical-only SRAM views, and
 are estimates.
 
 Slice port budgets
