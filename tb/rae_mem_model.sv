@@ -270,7 +270,8 @@ module rae_mem_model
         response.address = request.address;
         response.line = data.line;
         response.due = (request.cycle > data.cycle ? request.cycle : data.cycle) + write_latency - 1;
-        response.error = error_page.exists(request.address[39:12]);
+        response.error = error_page.exists(request.address[39:12]) ||
+                         write_error_page.exists(request.address[39:12]);
         write_queue[request.id].push_back(response);
       end
 

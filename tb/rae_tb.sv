@@ -964,6 +964,8 @@ module rae_tb;
     bit [27:0] error_page_number;
     flit_t     flits [$];
     bit [31:0] data;
+    int        write_errors_before;
+    int        read_errors_before;
 
     power_up();
     page = random_page();
@@ -1067,6 +1069,30 @@ module rae_tb;
     if (err_memory !== 1'b0 || irq !== 1'b0)
       fail("memory error flag or irq not cleared");
     error_page.delete();
+
+    // Write responses alone in error, three pages a slice, so that no read error meets a write error
+    write_errors_before = write_errors;
+    read_errors_before = read_error_lines;
+    records.delete();
+    for (int slice = 0; slice < 6; slice++) begin
+      for (int count = 0; count < 3; count++) begin
+        error_page_number = random_page(slice);
+        write_error_page[error_page_number] = 1;
+        records.push_back(make_record(error_page_number, 9'd3, 4'd1, 64'd1));
+        records.push_back(make_record(error_page_number, 9'd300, 4'd9, 64'd5));
+      end
+    end
+    send_records(new_tag(), records);
+    wait_idle();
+    fabric_cycles(6);
+    if (write_errors - write_errors_before != 36 || read_error_lines != read_errors_before)
+      fail($sformatf("%0d write and %0d read error responses, expected 36 and 0",
+                     write_errors - write_errors_before, read_error_lines - read_errors_before));
+    expect_register(REG_ERR_STATUS, 32'h2, 32'h7);
+    if (err_memory !== 1'b1 || err_format !== 1'b0)
+      fail($sformatf("after write errors: err_memory %b err_format %b", err_memory, err_format));
+    check_counters();
+    write_error_page.delete();
     finish_run();
   endtask
 

@@ -121,6 +121,7 @@ package rae_tb_pkg;
   bit [14:0] attr_allowed [$];
   bit        forbidden_page [bit [27:0]];
   bit        error_page [bit [27:0]];
+  bit        write_error_page [bit [27:0]];    // write responses alone in error
 
   function automatic bit attr_read_ok(bit [3:0] arcache, bit [2:0] arprot);
     foreach (attr_allowed[index])
