@@ -366,7 +366,7 @@ Registers
      - ``MEM_ERRORS``
      - RO, core
      - 0
-     - Responses other than OKAY, over all ports.
+     - Line reads with a response other than OKAY on either beat (one count a line), and write responses other than OKAY, over all ports.
 
 Counters are 32 bits wide and wrap. They live in the core domain and are reset
 by ``core_rst_n`` only. A counter read asks the core for a snapshot of that
