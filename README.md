@@ -27,8 +27,8 @@ the clean build at commit 6343736 (`slice-place-4`), the top's from
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, slice | 952 ps | WNS 0 (worst +36.6 ps), TNS 0, func; shift met | `slice-place-4` | met at placement |
-| Core clock, setup at SS, top | 952 ps | WNS 0 at placement; -268.7 ps on the global routes; -188 ps when the placed DEF is timed again with the kit's default wire model | `top-place-3b`, `top-groute-3b` | open |
-| Hold | 8 ps uncertainty | +8.1 ps (slice) and +22 ps (top, shift) at SS; FF not yet timed with a clock tree | `slice-place-4`, `top-place-3b` | open |
+| Core clock, setup at SS, top | 952 ps | WNS 0 (worst +11.1 ps) at placement; -268.7 ps on the global routes; -188 ps when the placed DEF is timed again with the kit's default wire model | `top-place-3b`, `top-groute-3b` | open |
+| Hold | 8 ps uncertainty | at SS with ideal clocks: slice +8.1 ps; top -0.95 ps in func and +22 ps in shift when timed again with the kit's default wire model; FF not yet timed with a clock tree | `slice-place-4`, `top-place-3b` | open |
 | Fabric clock | 500 MHz, 60 ps uncertainty | met by 425 ps on the global routes | `top-groute-3b` | met before routing |
 | Scan shift | 100 MHz | setup met at both levels at placement | `slice-place-4`, `top-place-3b` | met at placement |
 | Port budgets, drivers and loads | requirements, section 3 | early sign-off's sdc, constrained and exceptions checks pass at both levels | CI | met |
@@ -56,7 +56,7 @@ before detailed routing.
 
 ## Building and testing
 
-The test command is `make ci` (CI runs it through `.ci/run`). It runs the
+The test command is `make ci` (CI runs it through `.ci/run`; about 30 minutes on 15 cores). It runs the
 project's own tests, the sign-off command's lock, design, bench and mutant
 checks at both levels, and the flow at full size through placement with each
 level's early sign-off and the floorplan and scan check.
