@@ -25,3 +25,7 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"                # 62% starting utilization at RTL freeze: 221.616 x 205.200 um, 45,476 um2
+max = 46000                            # with 1% for a late netlist change

@@ -10,9 +10,8 @@ ir_drop_pct = 2.0              # the top's share of the 3% rail budget; each sli
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeregfile_128x64 = 2.2
+# Each slice counts with the power of its own sign-off run; the SRAM budgets
+# stand in the slice's limits.
 
 [[timing.clock]]
 name = "core_clk"
@@ -65,3 +64,7 @@ output_ns = [0.0, 0.900]
 [[goal]]
 figure = "bench_updates_per_kcycle"    # sustained workload: 96-cycle memory latency, 32 updates a page
 min = 2976                             # 400 Gb/s of 128-bit records at 1.05 GHz
+
+[[goal]]
+figure = "die_area_um2"                # base outline at RTL freeze: 751.086 x 536.490 um, 402,951 um2
+max = 407000                           # with 1% for a slice outline that grows with a late netlist change
