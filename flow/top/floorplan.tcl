@@ -101,10 +101,34 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # They carry the wires to the back row and the slices' side pins, and cells
 # that repair put there crowded their pins into the channels' few horizontal
 # tracks (326% of what detailed routing can fill at the worst global-route
-# cell). Row pieces under 6.5 um wide or stacks under 10 um tall are what
-# the channels leave, and no band or margin is that small.
+# cell). The rows across the horizontal channel are taken out by position,
+# and row pieces under 6.5 um wide are what the vertical channels leave. The
+# revised outline's north band holds a stack of only 8.5 um, so stacks down
+# to 5 um are kept.
+set channel_low [ord::microns_to_dbu [expr {$front_y + $slice_height}]]
+set channel_high [ord::microns_to_dbu $back_y]
+set columns_west [ord::microns_to_dbu [snap_down $margin_x $slice_step_x]]
+set columns_east [expr {$columns_west + [ord::microns_to_dbu [expr {3 * $slice_width + 2 * $channel_x}]]}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_low || [$box yMax] > $channel_high} {
+    continue
+  }
+  set site [$row getSite]
+  set pitch [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] x y
+  set x_end [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($columns_west - $x) / $pitch}]
+  set east_x [expr {$x + (($columns_east - $x + $pitch - 1) / $pitch) * $pitch}]
+  set east_sites [expr {($x_end - $east_x) / $pitch}]
+  odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $pitch
+  odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $pitch
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 6.5 -row_min_height 10.0
+  -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 6.5 -row_min_height 5.0
 
 # PINS AND GRID
 source $top_dir/pins.tcl

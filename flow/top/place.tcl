@@ -213,6 +213,10 @@ global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pa
 source $common_dir/scan_stitch.tcl
 scan_stitch {{core_clk 240 23} {fabric_clk 263 1}}
 
+# BACK-ROW PIN DRIVERS
+source $top_dir/pin_drivers.tcl
+back_row_pin_drivers BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
 # REPAIR AND LEGALIZE
 # Every port gets a buffer of its own. The test controls are held by case
 # analysis, which port buffering and repair pass over, so they are freed

@@ -1,0 +1,155 @@
+# Each south pin of a back-row slice gets one buffer in the band's top rows,
+# under its own pin, and the wire between them is left to the router alone.
+# Without it, repair put slew buffers on these 220 um wires, and with no rows
+# in the channel under the back row, legalization took them to the north
+# band: the memory read data then ran 700 um, north over both rows and back
+# down, and lost 460 ps at SS (top-signoff-2). Inputs get a strong driver and
+# outputs a small receiver. Both stay where they are put, at their size, and
+# so does the wire to the pin.
+
+proc back_row_pin_drivers {driver_cell receiver_cell {reach_um 2.0} {row_count 12}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set band_top [[$block getCoreArea] yMax]
+  set back_row {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > $band_top} {
+      lappend back_row $inst
+    }
+  }
+
+  # Rows
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $band_top} {
+      lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [$row getName]]
+    }
+  }
+  set rows [lsort -integer -decreasing -index 0 $rows]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach row $rows {
+      set y [lindex $row 0]
+      if {[$box yMin] <= $y && [$box yMax] > $y} {
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set next_free [dict create]
+  foreach row $rows {
+    dict set next_free [lindex $row 4] [lindex $row 1]
+  }
+
+  # Pins
+  set requests {}
+  foreach inst $back_row {
+    set south [[$inst getBBox] yMin]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getBBox] yMin] != $south} {
+        continue
+      }
+      set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      if {$others == 0} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        set kind driver
+      } else {
+        set kind receiver
+      }
+      set box [$iterm getBBox]
+      lappend requests [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm $kind]
+    }
+  }
+
+  # Placement
+  set reach [ord::microns_to_dbu $reach_um]
+  set counts [dict create driver 0 receiver 0]
+  set worst 0
+  foreach request [lsort -integer -index 0 $requests] {
+    lassign $request center iterm kind
+    set cell [expr {$kind eq "driver" ? $driver_cell : $receiver_cell}]
+    set master [$db findMaster $cell]
+    set width [$master getWidth]
+    set best {}
+    set tried 0
+    foreach row $rows {
+      lassign $row y low high
+      if {$low > $center - $reach || $high < $center + $reach} {
+        continue
+      }
+      if {[incr tried] > $row_count} {
+        break
+      }
+      set x [expr {max([dict get $next_free [lindex $row 4]], $center - $width / 2)}]
+      set x [expr {[lindex $row 1] + (($x - [lindex $row 1] + $site_width - 1) / $site_width) * $site_width}]
+      set moved 1
+      while {$moved} {
+        set moved 0
+        foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+          lassign $span low high
+          if {$x < $high && $x + $width > $low} {
+            set x [expr {[lindex $row 1] + (($high - [lindex $row 1] + $site_width - 1) / $site_width) * $site_width}]
+            set moved 1
+          }
+        }
+      }
+      if {$x + $width > [lindex $row 2]} {
+        continue
+      }
+      set offset [expr {abs($x + $width / 2 - $center)}]
+      if {$best eq "" || $offset < [lindex $best 0]} {
+        set best [list $offset $x $row]
+      }
+      if {$offset <= $reach} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      error "no row room for the buffer of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign $best offset x row
+    lassign $row y
+    set worst [expr {max($worst, $offset)}]
+    dict set next_free [lindex $row 4] [expr {$x + $width}]
+
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict incr counts $kind
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {$kind eq "driver"} {
+      set made [insert_buffer -buffer_cell $cell -load_pins [list $pin_name] -location $location \
+        -buffer_name pin_$kind -net_name pin_${kind}_net]
+    } else {
+      set made [insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -location $location \
+        -buffer_name pin_$kind -net_name pin_${kind}_net]
+    }
+    set buffer [$block findInst [get_full_name $made]]
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $cell} {
+      error "buffer for $pin_name not found"
+    }
+    $buffer setOrient [lindex $row 3]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    [$iterm getNet] setDoNotTouch 1
+  }
+  puts [format "back-row pins: %d drivers (%s), %d receivers (%s), at most %.2f um from their pin" \
+    [dict get $counts driver] $driver_cell [dict get $counts receiver] $receiver_cell \
+    [ord::dbu_to_microns $worst]]
+}
