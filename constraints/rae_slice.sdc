@@ -3,6 +3,14 @@ create_clock -name core_clk -period 952 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# The top's tree brings the clock to the slice pin with a 70 ps edge at SS
+# (flat clock report on top-route-4). Without it, the slice's own first stages
+# were timed faster than in the top, and flat hold inside the slices read 8 ps
+# worse than the slice alone. The top's insertion to the pin, 380 to 430 ps,
+# is common to every path of the slice, so it is given no latency range here:
+# a range would count the top's derate twice on each port path.
+set_input_transition 70 [get_ports core_clk]
+
 # MODE
 set_case_analysis 0 [get_ports scan_en]     ;# no shift in functional mode
 set_case_analysis 0 [get_ports scan_mode]   ;# test mode is off in functional mode

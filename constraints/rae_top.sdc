@@ -63,6 +63,12 @@ set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max 476 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 
+# scan enable, held at 0 in this mode by the case analysis above
+# The flow frees it to repair hold on the shift paths, and there it is timed
+# from the tester's edge like any core input.
+set_input_delay {*}$core_outside -max 476 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
 # FABRIC PORT BUDGETS
 set fabric_outside [at_mean_arrival fabric_clk]
 

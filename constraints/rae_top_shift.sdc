@@ -8,9 +8,9 @@ set_clock_uncertainty -setup 60 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # MODE
-# Shift holds the scan enable and the test mode high, so every scan flop
-# takes SI and every reset synchronizer is bypassed.
-set_case_analysis 1 [get_ports scan_en]
+# The test mode is held high, so every reset synchronizer is bypassed. The
+# scan enable is not held: it is timed as a port below, at the shift clock,
+# since the tester switches it between shift and capture.
 set_case_analysis 1 [get_ports scan_mode]
 
 # DERATES
@@ -46,6 +46,10 @@ set_input_delay {*}$core_outside -max $shift_share [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max $shift_share [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+
+# scan enable
+set_input_delay {*}$core_outside -max $shift_share [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # streams and memory ports
 set_input_delay {*}$core_outside -max $shift_share [get_ports {rx_tdata[*] rx_tvalid rx_tlast rx_tuser[*] rpl_tready}]
