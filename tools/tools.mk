@@ -58,10 +58,12 @@ $(SLICE_DIR)/final.png: $(SLICE_DIR)/final.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ $(OPENROAD) flow/common/picture.tcl > $(SLICE_DIR)/picture_final.log 2>&1
 
 # Each corner's view comes from a session of its own, and from the SDC
-# without its driving cells, which the timing model would count into every arc.
+# without its driving cells and the clock's edge and source latency, which the
+# timing model would count into every arc. The top times the clock pin with
+# the edge and latency that its own tree gives.
 $(SLICE_DIR)/views/rae_slice.sdc: constraints/rae_slice.sdc
 	mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+	grep -v 'set_driving_cell\|set_input_transition\|set_clock_latency' $< > $@
 
 $(SLICE_DIR)/views/rae_slice_%.lib: $(SLICE_DIR)/final.odb $(SLICE_DIR)/views/rae_slice.sdc flow/slice/views.tcl flow/common/libraries.tcl
 	BUILD_DIR=$(SLICE_DIR) CORNER=$* $(LAYPNR) -log $(SLICE_DIR)/views_$*.log flow/slice/views.tcl > /dev/null
@@ -78,9 +80,10 @@ CHECK_SLICE_FLOORPLAN = python3 scripts/check_floorplan.py --level slice --def $
 
 # TOP LAYOUT
 TOP_DIR   := build/rae_top/layout
+TOP_OUTLINE ?= base
 SLICE_LEF ?= build/rae_slice/views/rae_slice.lef
 SLICE_FAST_LIB ?= build/rae_slice/views/rae_slice_fast.lib
-TOP_ENV    = TOP_BUILD=$(TOP_DIR) TOP_NETLIST=build/rae_top/synth/rae_top.v TOP_SDC=constraints/rae_top.sdc \
+TOP_ENV    = TOP_BUILD=$(TOP_DIR) TOP_OUTLINE=$(TOP_OUTLINE) TOP_NETLIST=build/rae_top/synth/rae_top.v TOP_SDC=constraints/rae_top.sdc \
 	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
 CELL_LEFS  = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -89,7 +92,7 @@ $(TOP_DIR)/floorplan.odb: build/rae_top/synth/rae_top.v $(SLICE_LEF) constraints
 	mkdir -p $(@D)
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/floorplan.log flow/top/floorplan.tcl > /dev/null
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/top/pin_drivers.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
 		flow/common/vt.tcl constraints/rae_top.sdc
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/place.log flow/top/place.tcl > /dev/null
 
