@@ -35,13 +35,33 @@ final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 check-top: $(TOP_DIR)/placed.odb
 	$(CHECK_TOP_FLOORPLAN)
 check-route-top: $(TOP_DIR)/final.odb
-	$(call CHECK_ROUTE,rae_top,$(TOP_DIR))
-	cmp $(TOP_DIR)/power_sources.toml signoff/rae_top.bumps.toml
+	$(call CHECK_ROUTE,$(TOP_NAME),$(TOP_DIR))
+	cmp $(TOP_DIR)/power_sources.toml signoff/$(TOP_NAME).bumps.toml
+	sha256sum $(SLICE_INPUTS) > $(TOP_DIR)/slice_inputs.sha256
 
 # The bumps' feed points come from the top's grid, and sign-off reads the
 # committed copy.
 bumps: $(TOP_DIR)/floorplan.odb
-	cp $(TOP_DIR)/power_sources.toml signoff/rae_top.bumps.toml
+	cp $(TOP_DIR)/power_sources.toml signoff/$(TOP_NAME).bumps.toml
+
+# REVISED OUTLINE
+# The same top scripts with the outline as their one parameter, in a folder
+# of their own, on the same synthesis netlist and the same slice files. Both
+# route checks record the slice files' checksums, which must agree.
+TOP_NAME     ?= rae_top
+REV_DIR       = build/rae_top_rev/layout
+REV_MAKE      = $(MAKE) TOP_DIR=$(REV_DIR) TOP_OUTLINE=revised TOP_NAME=rae_top_rev
+SLICE_INPUTS  = build/rae_slice/final.gds $(SLICE_LEF) $(foreach corner,slow typical fast,build/rae_slice/views/rae_slice_$(corner).lib)
+
+.PHONY: place-top-rev final-top-rev check-top-rev check-route-top-rev bumps-rev top-views-rev check-pins
+
+place-top-rev check-top-rev final-top-rev check-route-top-rev top-views-rev:
+	$(REV_MAKE) $(subst -rev,,$@)
+bumps-rev:
+	$(REV_MAKE) bumps
+check-pins: check-route-top check-route-top-rev
+	cmp $(TOP_DIR)/slice_inputs.sha256 $(REV_DIR)/slice_inputs.sha256
+	python3 scripts/check_pins.py --base $(TOP_DIR)/final.def --revised $(REV_DIR)/final.def
 early-top: $(TOP_DIR)/placed.odb
 	$(EARLY_TOP)
 
