@@ -48,7 +48,7 @@ estimate. Each run is a row of `runs/runs.csv` with a record in `runs/`.
 | Top channels between slices | at most 14 um | 9.94 um vertical, 12.96 um horizontal, no rows inside | metrics | met |
 | Outlines | 1.4:1 | slice die 221.616 x 205.200 um (45,476 um2, core 43,650 um2); top die 751.086 x 536.490 um (402,951 um2, core 748.926 x 534.330 um, 400,174 um2) | `slice-signoff-3`, `top-route-4` | met |
 | Scan chains | about 1,000 flops | slice 40 chains of 884 or 885, top 24 chains of at most 988; shift passes through all 40 slice chains and all 264 chains of the top | scan shift on both final netlists | met |
-| Layout equivalence | proved | both final netlists equal to the RTL (eqcheck, scan held off) | `make eq-slice-layout eq-top-layout` | met |
+| Layout equivalence | proved | both final netlists equal to the RTL (the equivalence checker, scan held off) | `make eq-slice-layout eq-top-layout` | met |
 | Clock crossings | every crossing listed | 8 of 8 items pass | `top-signoff-2` | met |
 | Sustained workload | at least 2,976 updates per 1,000 cycles | 2,574 | bench | missed, pending |
 | Testbench | every run passes | slice 14 of 14 bench items; top 14 of 14; gate-level runs of the top 20 of 20 on the synthesized and routed netlists, from three random starts and all ones, with the corrected checks of d484806 | `slice-signoff-3`, `top-signoff-2` | met |
