@@ -70,8 +70,8 @@ source $platform/openRoad/make_tracks.tcl
 # pins. Each column holds the back-row slice over the front-row one that
 # drives the next port: 0 over 1, 2 over 3, 4 over 5.
 set front_y [snap $band_south $slice_step_y]
-set back_y [snap_down [expr {$front_y + $slice_height + $channel_y}] $slice_step_y]
-set back_y [snap [expr {$back_y - $back_row_shift}] $slice_step_y]
+set base_back_y [snap_down [expr {$front_y + $slice_height + $channel_y}] $slice_step_y]
+set back_y [snap [expr {$base_back_y - $back_row_shift}] $slice_step_y]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rae_slice"} {
     continue

@@ -114,7 +114,7 @@ set top_chains [concat [bits scan_in 240 263] [bits scan_out 240 263] [take {^sc
 place_side $top_chains west 10.0
 place_side [chains_of {1 3 5}] west [expr {$front_y + 20.0}]
 place_side [take {^(core|fabric)_(clk|rst_n)$}] west [expr {$front_y + $slice_height + 2.0}]
-place_side [chains_of {0 2 4}] west [expr {$back_y + $back_row_shift + 20.0}]
+place_side [chains_of {0 2 4}] west [expr {$base_back_y + 20.0}]
 place_side [take {^(irq|err_)}] east [expr {floor($side_limit) - 2.0}]
 
 # CHECK
