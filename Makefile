@@ -59,6 +59,15 @@ place-top-rev check-top-rev final-top-rev check-route-top-rev top-views-rev:
 	$(REV_MAKE) $(subst -rev,,$@)
 bumps-rev:
 	$(REV_MAKE) bumps
+# SOUTH PIN TABLE
+# The neighbour's south pins from west to east, from each outline's final DEF.
+# Both outlines keep their south pins, so the two tables must be the same.
+.PHONY: south-pins
+south-pins: final-top final-top-rev
+	python3 scripts/south_pins.py --def $(TOP_DIR)/final.def --csv $(TOP_DIR)/south_pins.csv --rst $(TOP_DIR)/south_pins.rst
+	python3 scripts/south_pins.py --def $(REV_DIR)/final.def --csv $(REV_DIR)/south_pins.csv --rst $(REV_DIR)/south_pins.rst
+	cmp $(TOP_DIR)/south_pins.csv $(REV_DIR)/south_pins.csv
+
 check-pins: check-route-top check-route-top-rev
 	cmp $(TOP_DIR)/slice_inputs.sha256 $(REV_DIR)/slice_inputs.sha256
 	python3 scripts/check_pins.py --base $(TOP_DIR)/final.def --revised $(REV_DIR)/final.def
@@ -94,9 +103,13 @@ CHECK_ROUTE = python3 scripts/check_route.py --level $(1) --counts $(2)/route_ch
 # with the early sign-off and the floorplan and scan check on each placed
 # design, the route check on each finished one, the equivalence of each
 # layout netlist with the RTL and a shift through every chain.
-.PHONY: ci ci-tests ci-function ci-flow ci-dft signoff
+.PHONY: ci ci-tests ci-function ci-slice ci-top ci-top-rev ci-flow ci-dft signoff
 
-ci: ci-tests ci-function ci-flow ci-dft
+# The slice comes first. The function checks and the two outlines of the top
+# then run side by side, each top at 4 threads, as the runs of record do.
+ci: ci-tests
+	$(MAKE) -j 3 ci-function ci-top ci-top-rev
+	$(MAKE) ci-dft
 
 ci-tests:
 	python3 -m pytest -q tests
@@ -105,12 +118,20 @@ ci-function:
 	signoff run signoff/rae_top.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/rae_top
 	signoff run signoff/rae_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/rae_slice
 
-ci-flow: place-slice check-slice early-slice final-slice check-route-slice slice-views \
-	place-top check-top early-top final-top check-route-top
+ci-slice: place-slice check-slice early-slice final-slice check-route-slice slice-views
+
+ci-top: ci-slice
+	$(MAKE) THREADS=4 place-top check-top early-top final-top check-route-top
+
+ci-top-rev: ci-slice
+	$(MAKE) THREADS=4 place-top-rev check-top-rev final-top-rev check-route-top-rev
+
+ci-flow: ci-top ci-top-rev
+
 early-top: build/rae_slice/views/rae_slice_fast.lib build/rae_slice/views/rae_slice_typical.lib
 
 ci-dft: ci-flow
-	$(MAKE) eq-slice-layout eq-top-layout scan-shift-slice scan-shift-top
+	$(MAKE) eq-slice-layout eq-top-layout scan-shift-slice scan-shift-top check-pins
 
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command at
