@@ -36,6 +36,7 @@ report_clock_latency -digits 1
 # over the slices, and legalization takes them to the north band.
 repair_timing -setup -skip_vt_swap -skip_cell_moves -skip_placing_again
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin 4
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

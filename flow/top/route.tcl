@@ -15,7 +15,10 @@ source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+# scan_en is freed so that repair sees the shift paths' hold. Its setup
+# belongs to shift mode at 10 ns, not to the functional period.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment M2-M7 0.25
