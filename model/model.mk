@@ -1,6 +1,6 @@
 # PROTOCOL MODELS
 MODEL_BUILD := build/model
-MODEL_NAMES := messages pipeline
+MODEL_NAMES := messages pipeline pipeline_bank_pair
 MODEL_RUMUR := rumur --threads 4 --deadlock-detection stuck
 MODEL_CC := cc -O2 -mcx16 -std=c11
 
@@ -17,7 +17,9 @@ MODEL_TRACE_pipeline := pipeline_skid_rule_off
 .PHONY: model model-counterexamples
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
-model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).log $(MODEL_BUILD)/$(MODEL_TRACE_$(name)).txt)
+MODEL_TRACES := $(foreach name,$(MODEL_NAMES),$(if $(MODEL_TRACE_$(name)),$(MODEL_BUILD)/$(MODEL_TRACE_$(name)).txt))
+
+model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).log) $(MODEL_TRACES)
 
 # MODEL SOURCES
 $(MODEL_BUILD)/%.m: model/%.m
@@ -27,6 +29,12 @@ $(MODEL_BUILD)/%.m: model/%.m
 $(MODEL_BUILD)/%_switch_off.m: model/%.m
 	mkdir -p $(@D)
 	sed 's/^\( *$(MODEL_SWITCH_$*)\): true;/\1: false;/' $< > $@
+	! cmp -s $< $@
+
+# The pipeline with the bank arbitration of the proposed change.
+$(MODEL_BUILD)/pipeline_bank_pair.m: model/pipeline.m
+	mkdir -p $(@D)
+	sed 's/^\( *BankPairDrain\): false;/\1: true;/' $< > $@
 	! cmp -s $< $@
 
 # VERIFIERS
@@ -54,6 +62,6 @@ $(MODEL_BUILD)/%.txt:
 	  | grep -v ':Undefined$$' | grep -v '^-*$$' | sed 's/^[\t ]*//' > $@
 	head -1 $@
 
-model-counterexamples: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(MODEL_TRACE_$(name)).txt)
+model-counterexamples: $(MODEL_TRACES)
 	mkdir -p model/counterexamples
 	cp $^ model/counterexamples/

@@ -14,6 +14,11 @@ const
   -- reading a record that has not been written.
   SkidRule: true;
 
+  -- Set to true for the proposed bank arbitration: in a cycle without a pair
+  -- read, each bank takes its oldest waiting write, so the skid head and the
+  -- next write of the other bank go to the banks together.
+  BankPairDrain: false;
+
 type
   Page: 0..PageCount-1;
   Word: 0..WordCount-1;
@@ -34,6 +39,7 @@ type
 
   -- R beat taken by the lane this cycle: none, own context, other context.
   ReadBeat: 0..2;
+  BeatFill: 0..2;
 
   TableEntry: record
     state: enum { EntryFree, EntryOpen, EntryClosing, EntryDrained };
@@ -48,18 +54,22 @@ type
     id: RecordId;
   end;
 
+  TableWrite: record
+    valid: boolean;
+    entry: Entry;
+    index: Index;
+    id: RecordId;
+  end;
+
   ApplyStage: record
     valid: boolean;
+    own: boolean;
     id: RecordId;
     word: Word;
     forward: boolean;
     data: Value;
   end;
 
-  BeatWrite: record
-    valid: boolean;
-    own: boolean;
-  end;
 
   Context: record
     state: enum { Idle, ReadRecords, WaitLine, Apply, WriteBack };
@@ -69,6 +79,7 @@ type
     fill: Fill;
     next: Fill;
     pair: Pair;
+    taken: Beat;
     beats: Beat;
   end;
 
@@ -88,9 +99,11 @@ var
   -- TABLE, BUCKET STORE AND SKID
   table: array [Entry] of TableEntry;
   bucket: array [Entry] of array [Index] of RecordId;
+  table_write: TableWrite;
   skid: array [0..SkidDepth-1] of SkidEntry;
   skid_fill: SkidFill;
   write_hold: boolean;
+  pair_drained: boolean;                   -- two bank writes in the last cycle
 
   -- CLOSED ENTRIES AND DRAINED-PAGE QUEUE
   closing: array [0..EntryCount-1] of Entry;
@@ -108,8 +121,12 @@ var
   line: array [Word] of Value;
   apply: ApplyStage;
   result: Value;
-  beat: BeatWrite;
-  apply_turn: boolean;
+  beat_queue: array [0..1] of boolean;     -- own context's beat
+  beat_fill: BeatFill;
+  beat_write: boolean;
+  apply_first: boolean;
+  write_first: boolean;
+  prefer_other: boolean;
 
   -- MEMORY
   memory: array [Page] of array [Word] of Value;
@@ -138,8 +155,10 @@ begin
        & drained_fill = 0
        & response_fill = 0
        & context.state = Idle
+       & !table_write.valid
        & !apply.valid
-       & !beat.valid
+       & beat_fill = 0
+       & !beat_write
        & (forall e: Entry do table[e].state = EntryFree end)
        & (forall p: Page do !held[p] end);
 end;
@@ -162,21 +181,21 @@ end;
 
 -- Every register takes its next value from the values at the start of the
 -- cycle. The inputs are the next offer of the ingress FIFO, a pair read of
--- another lane, the R beat taken by the lane, an apply issue of the other
--- context, a write-back of the other context and a write response.
+-- another lane, the R beat taken by the lane, a record of the other context
+-- ready to issue, a write-back read of the other context, room in the W
+-- queue and a write response.
 ruleset kind: OfferKind; page: Page; word: Word; other_read: boolean;
-        read_beat: ReadBeat; other_issue: boolean; other_write: boolean;
-        response: boolean do
+        read_beat: ReadBeat; other_ready: boolean; other_write: boolean;
+        write_room: boolean; response: boolean do
   rule "cycle"
     (kind = 1 | (page = 0 & word = 0))
     & (kind = 0 | !offer_valid)
     & (kind != 1 | source_records < RecordLimit)
     & (kind != 2 | source_markers < MarkerLimit)
     & (kind = 0 | source_markers < MarkerLimit)
-    & (read_beat = 0 | !apply_turn)
-    & (read_beat != 1
-       | (context.state = WaitLine
-          & context.beats + ((beat.valid & beat.own) ? 1 : 0) < WordCount))
+    & (read_beat = 0 | beat_fill != 2 | beat_write)
+    & (read_beat != 1 | (context.state = WaitLine & context.taken < WordCount))
+    & (!other_write | context.state != WriteBack)
     & (!response | response_fill > 0)
   ==>
   var
@@ -185,6 +204,7 @@ ruleset kind: OfferKind; page: Page; word: Word; other_read: boolean;
     start_closing: QueueFill;
     start_skid: array [0..SkidDepth-1] of SkidEntry;
     start_skid_fill: SkidFill;
+    start_write: TableWrite;
     start_line: array [Word] of Value;
     own_request: boolean;
     read_grant: boolean;
@@ -194,11 +214,18 @@ ruleset kind: OfferKind; page: Page; word: Word; other_read: boolean;
     found: boolean;
     target: Entry;
     taken: boolean;
-    table_write: boolean;
-    write_entry: Entry;
+    write_done: boolean;
+    bank: 0..1;
+    second: 0..SkidDepth;
     pending: boolean;
-    candidate: boolean;
+    beat_taken: boolean;
+    beat_waiting: boolean;
+    own_ready: boolean;
+    write_want: boolean;
     issue: boolean;
+    own_issue: boolean;
+    beat_slot: boolean;
+    write_read: boolean;
     next_apply: ApplyStage;
     old: Value;
     apply_write: boolean;
@@ -212,6 +239,7 @@ ruleset kind: OfferKind; page: Page; word: Word; other_read: boolean;
     start_closing := closing_fill;
     start_skid := skid;
     start_skid_fill := skid_fill;
+    start_write := table_write;
     start_line := line;
 
     -- BUCKET ARBITRATION
@@ -240,6 +268,7 @@ ruleset kind: OfferKind; page: Page; word: Word; other_read: boolean;
       if context.pair * 2 >= table[e].fill then
         context.fill := table[e].fill;
         context.next := 0;
+        context.taken := 0;
         context.beats := 0;
         undefine context.pair;
         context.state := WaitLine;
@@ -249,21 +278,63 @@ ruleset kind: OfferKind; page: Page; word: Word; other_read: boolean;
       end;
     end;
 
-    -- SKID DRAIN
-    if skid_fill > 0 & !read_grant then
-      bucket[skid[0].entry][skid[0].index] := skid[0].id;
-      for i := 0 to SkidDepth - 2 do
-        if i + 1 < skid_fill then
-          skid[i] := skid[i + 1];
+    -- BANK WRITES
+    -- Without a read the oldest waiting write goes to its bank, and the
+    -- table's write of this cycle waits in the skid behind older ones.
+    write_done := false;
+    pair_drained := false;
+    if !read_grant then
+      if skid_fill > 0 then
+        bank := skid[0].index % 2;
+        bucket[skid[0].entry][skid[0].index] := skid[0].id;
+        for i := 0 to SkidDepth - 2 do
+          if i + 1 < skid_fill then
+            skid[i] := skid[i + 1];
+          end;
         end;
+        skid_fill := skid_fill - 1;
+        undefine skid[skid_fill];
+
+        if BankPairDrain then
+          second := SkidDepth;
+          for i := SkidDepth - 1 to 0 by -1 do
+            if i < skid_fill & skid[i].index % 2 != bank then
+              second := i;
+            end;
+          end;
+          if second < SkidDepth then
+            bucket[skid[second].entry][skid[second].index] := skid[second].id;
+            for i := 0 to SkidDepth - 2 do
+              if i >= second & i + 1 < skid_fill then
+                skid[i] := skid[i + 1];
+              end;
+            end;
+            skid_fill := skid_fill - 1;
+            undefine skid[skid_fill];
+            pair_drained := true;
+          elsif start_write.valid & start_write.index % 2 != bank then
+            bucket[start_write.entry][start_write.index] := start_write.id;
+            write_done := true;
+            pair_drained := true;
+          end;
+        end;
+      elsif start_write.valid then
+        bucket[start_write.entry][start_write.index] := start_write.id;
+        write_done := true;
       end;
-      skid_fill := skid_fill - 1;
-      undefine skid[skid_fill];
+    end;
+    if start_write.valid & !write_done then
+      skid[skid_fill].entry := start_write.entry;
+      skid[skid_fill].index := start_write.index;
+      skid[skid_fill].id := start_write.id;
+      skid_fill := skid_fill + 1;
     end;
 
     -- TABLE
+    -- An accepted record is written to the bucket store in the next cycle.
     taken := false;
-    table_write := false;
+    undefine table_write;
+    table_write.valid := false;
     if offer_valid & offer_marker then
       for k: Entry do
         if table[k].state = EntryOpen then
@@ -296,16 +367,10 @@ ruleset kind: OfferKind; page: Page; word: Word; other_read: boolean;
 
       if found then
         n := table[target].fill;
-        if start_skid_fill = 0 & !read_grant then
-          bucket[target][n] := r;
-        else
-          skid[skid_fill].entry := target;
-          skid[skid_fill].index := n;
-          skid[skid_fill].id := r;
-          skid_fill := skid_fill + 1;
-        end;
-        table_write := true;
-        write_entry := target;
+        table_write.valid := true;
+        table_write.entry := target;
+        table_write.index := n;
+        table_write.id := r;
         table[target].records[n] := r;
         table[target].fill := n + 1;
         if n + 1 = EntryCapacity then
@@ -327,10 +392,10 @@ ruleset kind: OfferKind; page: Page; word: Word; other_read: boolean;
 
     -- DRAINED-PAGE QUEUE
     -- The oldest closed entry moves on once none of its writes is pending,
-    -- counting the skid at the start of the cycle and this cycle's write.
+    -- counting the table's write and the skid at the start of the cycle.
     if start_closing > 0 then
       e := closing[0];
-      pending := (table_write & write_entry = e)
+      pending := (start_write.valid & start_write.entry = e)
                  | (exists i: 0..SkidDepth-1 do
                       i < start_skid_fill & start_skid[i].entry = e
                     end);
@@ -348,30 +413,44 @@ ruleset kind: OfferKind; page: Page; word: Word; other_read: boolean;
       end;
     end;
 
+    -- LINE-BUFFER SCHEDULE
+    -- A queued beat holds the apply off once, then they take turns. A
+    -- write-back read and the apply take turns in the same way, with the
+    -- apply first. The two contexts alternate at issue.
+    beat_taken := read_beat != 0;
+    beat_waiting := beat_fill + (beat_taken ? 1 : 0) - (beat_write ? 1 : 0) != 0;
+    own_ready := context.state = Apply & context.next < context.fill;
+    write_want := (context.state = WriteBack & write_room) | other_write;
+    issue := (own_ready | other_ready)
+             & !(beat_waiting & !apply_first)
+             & !(write_want & write_first);
+    own_issue := issue & own_ready & (!other_ready | !prefer_other);
+    beat_slot := beat_waiting & !issue;
+    write_read := write_want & !issue;
+
     -- APPLY ISSUE
-    -- The read of the line buffer samples the words before this cycle's
-    -- write, so a record right behind one to the same word takes the result.
-    -- An R beat taken in this cycle is written in the next and blocks the
-    -- issue, because it owns every write port then.
-    candidate := context.state = Apply & context.next < context.fill;
-    issue := candidate & read_beat = 0 & !other_issue;
+    -- The issue reads its word before this cycle's apply write, so a record
+    -- right behind one to the same word takes the result.
+    undefine next_apply;
+    next_apply.valid := issue;
     if issue then
+      next_apply.own := own_issue;
+      prefer_other := own_issue;
+    end;
+    if own_issue then
       r := context.records[context.next];
-      next_apply.valid := true;
       next_apply.id := r;
       next_apply.word := record_word[r];
-      next_apply.forward := apply.valid & apply.word = record_word[r];
+      next_apply.forward := apply.valid & apply.own & apply.word = record_word[r];
       next_apply.data := start_line[record_word[r]];
       context.next := context.next + 1;
-    else
-      undefine next_apply;
-      next_apply.valid := false;
     end;
-    apply_turn := read_beat != 0 & (candidate | other_issue);
+    apply_first := beat_slot & (own_ready | other_ready);
+    write_first := write_want & issue;
 
     -- APPLY
     apply_write := apply.valid;
-    if apply.valid then
+    if apply.valid & apply.own then
       if apply.forward then
         old := result;
       else
@@ -386,26 +465,36 @@ ruleset kind: OfferKind; page: Page; word: Word; other_read: boolean;
     apply := next_apply;
 
     -- BEAT WRITE
-    if beat.valid then
+    if beat_write then
       if apply_write then
         error "R beat and apply write the line buffer in one cycle";
       end;
-      if beat.own then
+      if beat_queue[0] then
         line[context.beats] := memory[context.page][context.beats];
         context.beats := context.beats + 1;
         if context.beats = WordCount then
           context.state := Apply;
         end;
       end;
+      if beat_fill = 2 then
+        beat_queue[0] := beat_queue[1];
+      end;
+      beat_fill := beat_fill - 1;
+      undefine beat_queue[beat_fill];
     end;
-    beat.valid := read_beat != 0;
-    beat.own := read_beat = 1;
+    if beat_taken then
+      beat_queue[beat_fill] := read_beat = 1;
+      beat_fill := beat_fill + 1;
+      if read_beat = 1 then
+        context.taken := context.taken + 1;
+      end;
+    end;
+    beat_write := beat_slot;
 
     -- WRITE-BACK
-    -- Beat reads take a cycle that an R beat has taken from the apply, or one
-    -- that the apply leaves idle. The context is freed at its last beat and
-    -- the page stays held until the write response.
-    if context.state = WriteBack & !other_write & (read_beat != 0 | !other_issue) then
+    -- The context is freed at its last beat read and the page stays held
+    -- until the write response.
+    if context.state = WriteBack & write_read then
       memory[context.page][context.beats] := start_line[context.beats];
       context.beats := context.beats + 1;
       if context.beats = WordCount then
@@ -414,7 +503,7 @@ ruleset kind: OfferKind; page: Page; word: Word; other_read: boolean;
         undefine context;
         context.state := Idle;
       end;
-    elsif context.state = Apply & context.next = context.fill & !apply.valid then
+    elsif context.state = Apply & context.next = context.fill & !(apply.valid & apply.own) then
       context.state := WriteBack;
       context.beats := 0;
     end;
@@ -517,8 +606,11 @@ begin
   for e: Entry do
     free_entry(e);
   end;
+  undefine table_write;
+  table_write.valid := false;
   undefine skid;
   skid_fill := 0;
+  pair_drained := false;
   write_hold := false;
   undefine closing;
   closing_fill := 0;
@@ -537,9 +629,12 @@ begin
   undefine apply;
   apply.valid := false;
   undefine result;
-  beat.valid := false;
-  beat.own := false;
-  apply_turn := false;
+  undefine beat_queue;
+  beat_fill := 0;
+  beat_write := false;
+  apply_first := false;
+  write_first := false;
+  prefer_other := false;
 
   for p: Page do
     for w: Word do
@@ -564,9 +659,12 @@ liveness "run completes"
 
 -- REACHABILITY
 cover "skid full and table held" write_hold;
-cover "result forwarded" apply.valid & apply.forward;
+cover "result forwarded" apply.valid & apply.own & apply.forward;
 cover "drained page waits for its hold"
   drained_fill > 0 & held[table[drained[0]].page] & context.state = Idle;
 cover "two entries of one page"
   table[0].state != EntryFree & table[1].state != EntryFree & table[0].page = table[1].page;
-cover "R refused after holding off the apply" apply_turn;
+cover "beat queue full" beat_fill = 2;
+cover "beat written after holding off the apply" beat_write & apply_first;
+cover "write-back read held off by the apply" write_first;
+cover "skid head and a write of the other bank together" !BankPairDrain | pair_drained;

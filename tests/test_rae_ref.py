@@ -6,8 +6,8 @@ import pytest
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 
 from rae_ref import (MASK64, OP_ADD, OP_AND, OP_EMPTY, OP_OR, OP_SMAX, OP_SMIN, OP_SWAP,  # noqa: E402
-                     OP_UMAX, OP_UMIN, OP_XOR, RaeModel, Record, apply_op, pack_batch, pack_flit,
-                     slice_of)
+                     OP_UMAX, OP_UMIN, OP_XOR, SLICES, Options, RaeModel, Record, WorkloadModel,
+                     apply_op, pack_batch, pack_flit, slice_of, workload_batches)
 
 MOST_NEGATIVE = 1 << 63
 MOST_POSITIVE = (1 << 63) - 1
@@ -222,3 +222,73 @@ def test_batch_of_exactly_64_flits_is_not_overlength():
     model = model_with({})
     flits = [pack_flit([Record(page=PAGE, word=0, opcode=OP_ADD, operand=1)])] * 64
     assert model.batch(1, flits).overlength == 0
+
+
+# WORKLOAD STIMULUS
+
+def test_workload_batches_follow_the_bench():
+    batches = workload_batches(seed=1)
+    assert len(batches) == 36
+    for records in batches:
+        assert len(records) == 256
+        pages = {record.page for record in records}
+        assert len(pages) == 8
+        assert all(sum(record.page == page for record in records) == 32 for page in pages)
+        slots = [record.slot for record in records if record.fetch]
+        assert len(slots) == 4 and len(set(slots)) == 4
+        assert all(1 <= record.opcode <= 9 and record.word < 512 for record in records)
+
+
+def test_workload_batches_depend_on_the_seed():
+    assert workload_batches(seed=1)[0][0].page != workload_batches(seed=2)[0][0].page
+
+
+# CYCLE MODEL
+
+def touched_lines(batches):
+    return sum(len({record.word >> 3 for record in records if record.page == page})
+               for records in batches for page in {record.page for record in records})
+
+
+@pytest.fixture(scope="module")
+def workload_runs():
+    batches = workload_batches(seed=1, batches=12)
+    runs = {}
+    for name, options in (("skid", Options()), ("bank_pair", Options(bucket="bank_pair"))):
+        model = WorkloadModel(batches, options)
+        runs[name] = (model, model.run())
+    return batches, runs
+
+
+@pytest.mark.parametrize("name", ["skid", "bank_pair"])
+def test_cycle_model_retires_every_record(workload_runs, name):
+    batches, runs = workload_runs
+    model, _ = runs[name]
+    assert model.next_flit == len(model.flits)
+    assert all(left == 0 for left in model.batch_left.values())
+    assert not model.batch_markers
+    assert model.slots_free == 16
+    expected = [0] * SLICES
+    for records in batches:
+        for record in records:
+            expected[slice_of(record.page)] += 1
+    assert model.totals["records"] == expected
+    assert model.totals["units"] == sum(len({record.page for record in records}) for records in batches)
+    assert model.totals["lines_read"] == touched_lines(batches)
+    assert model.totals["lines_written"] == touched_lines(batches)
+
+
+def test_bank_pair_drain_cuts_the_table_hold(workload_runs):
+    _, runs = workload_runs
+    skid = runs["skid"][0]
+    pair = runs["bank_pair"][0]
+    assert sum(stats["hold_stall"] for stats in pair.slice_stats) < \
+        sum(stats["hold_stall"] for stats in skid.slice_stats)
+    assert runs["bank_pair"][1]["updates_per_kcycle"] > runs["skid"][1]["updates_per_kcycle"]
+
+
+def test_write_first_without_a_read_limit_starves_the_lanes():
+    batches = workload_batches(seed=1)
+    limited = WorkloadModel(batches, Options(bucket="write_first", read_wait_limit=2)).run()
+    starved = WorkloadModel(batches, Options(bucket="write_first", read_wait_limit=10 ** 6)).run()
+    assert starved["updates_per_kcycle"] < limited["updates_per_kcycle"]
