@@ -206,3 +206,88 @@ a bench test, and each is now part of the specification.
      - The south band is 84 um. Its height is not settled, since the routes
        of ``top-place-3b`` still overflow by 34,773 tracks.
      - ``top-groute-1``, ``top-place-2``, ``top-groute-3b``
+
+Bucket store bank arbitration
+-----------------------------
+
+The sustained workload reaches 2,574 updates per 1,000 cycles on the bench
+against 2,976. We measured where the cycles go in the cycle model of the
+reference model (``WorkloadModel``), fed with the bench's own ``workload``
+stimulus, which gives 2,562. With the lanes reading pairs in every cycle, the
+bucket store settles into two pair reads and two writes in four cycles, and
+each write leaves the other bank idle, so the table is held in two cycles of
+four. The page hash is within 0.15% of uniform, and over 40 seeds the busiest
+slice holds 56.8 of 288 pages with this hash, with a multiply-shift hash and
+57.2 with a mixing hash. The extra pages of the busiest slice are the spread
+of random pages, which no fixed hash removes.
+
+We proposed that each bank take its own oldest waiting write in a cycle
+without a pair read, from the skid head, the second skid entry and the
+table's write. The model gives 2,897 on seed 1 and 2,842 over eight seeds,
+still short of 2,976. With the pages of each batch spread evenly by hand it
+gives 3,757, so the imbalance costs more than the change gains.
+
+The proposal was reviewed by a reviewer with no part in it, from the
+requirements, the plan and the proposal alone. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 15
+
+   * - Case
+     - Finding
+     - Severity
+   * - W1
+     - A younger write of an entry can reach its bank before an older one,
+       so a readiness rule that waits for the entry's last index releases
+       the entry a cycle early. The rule must compare the entry against the
+       skid head, the second entry and the table's write.
+     - must fix
+   * - W2
+     - A page that fills one entry and opens a second can have the second
+       entry's writes land first. If dispatch ever passes an older drained
+       entry of the same page, the second entry is applied to memory first.
+     - must fix
+   * - W3
+     - A pair read can be refused two cycles in a row. The bound and the
+       whole write table belong in the specification.
+     - should fix
+   * - W4
+     - A core reset with a full skid still drives both banks' write
+       enables in its first cycle. The specification must say that these
+       rows are freed and rewritten before any read, or gate the enables.
+     - should fix
+   * - W5
+     - The gain is plausible, but the requirement is still missed by 2.7% on
+       seed 1 and 4.5% on the mean of eight seeds, and the worst of 40 seeds
+       is not given.
+     - must fix
+   * - W6
+     - The pair-read grant now also selects the next state of both skid
+       entries and both write enables. Its slack at SS must be read before
+       the RTL is written.
+     - should fix
+   * - W7
+     - The pipeline model's liveness is undecided in both full runs (300 s
+       and 600 s), and the one-marker cut misses two cover points. Bounded
+       waits checked as safety invariants are suggested instead.
+     - blocking
+   * - W8
+     - No mutant yet shows that the model sees the new reordering. Mutants
+       for W1 and W2 and cover points for both cases are needed, and each
+       counterexample becomes a bench test.
+     - must fix
+   * - W9
+     - The stall rules that the pipeline model now follows (the registered
+       table write, the lane's beat queue, the apply's turns) are not stated
+       in the plan.
+     - should fix
+   * - W10
+     - The hash evidence supports a narrower conclusion: no fixed hash can
+       remove the imbalance. The per-batch spread and the workload figure
+       of each hash should be given.
+     - should fix
+
+The change is not taken into the RTL. W7 blocks it, and W1, W2, W5 and W8
+must be closed first. The workload goal stays open in the pending list with
+2,574, its cause and the bound above.
