@@ -95,7 +95,7 @@ handoff: final-slice slice-views final-top top-views
 # extraction and any unconstrained or unclocked point fail unless
 # signoff/pending lists them.
 CHECK_ROUTE = python3 scripts/check_route.py --level $(1) --counts $(2)/route_check.txt --slacks $(2)/final_wns.rpt \
-	--setup $(2)/final_check_setup.rpt --pending signoff/pending
+	--setup $(2)/final_check_setup.rpt --pending signoff/pending $(if $(filter rae_top%,$(1)),--allow signoff/rae_top_common.toml)
 
 # CONTINUOUS INTEGRATION
 # Function, mutants and coverage at both levels, the project's own tests,

@@ -2,6 +2,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 
@@ -47,6 +48,50 @@ def read_pending(path):
     return keys
 
 
+def read_unread_inputs(paths):
+    names = set()
+    for path in paths:
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+        for entry in config.get("allow", []):
+            if entry.get("what") == "unread_input":
+                if not entry.get("reason"):
+                    raise ParseError(f"{path}: unread inputs listed without a reason")
+                names.update(entry.get("names", []))
+    return names
+
+
+def drop_unread_inputs(lines, unread):
+    """An input port that the design never reads starts no path, and the
+    timer lists it as an unconstrained endpoint. Those that the sign-off
+    configuration allows, with its reason, are taken out; any other line
+    stays."""
+    kept = []
+    section = []
+    header = None
+
+    def close():
+        if header is None:
+            kept.extend(section)
+            return
+        left = [line for line in section if line.strip() not in unread]
+        if left or not section or "unconstrained endpoint" not in header:
+            kept.append(header)
+            kept.extend(left if "unconstrained endpoint" in header else section)
+
+    for line in lines:
+        if line.startswith("Warning:"):
+            close()
+            header, section = line, []
+        elif header is not None and line.startswith(" "):
+            section.append(line)
+        else:
+            close()
+            header, section = None, [line]
+    close()
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -54,6 +99,8 @@ def main():
     parser.add_argument("--slacks", required=True, help="final_wns.rpt of the finishing stage")
     parser.add_argument("--setup", required=True, help="check_setup report of the finishing stage")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--allow", action="append", default=[],
+                        help="sign-off configuration whose [[allow]] unread inputs may stand unconstrained")
     args = parser.parse_args()
 
     try:
@@ -61,9 +108,12 @@ def main():
         slacks = read_slacks(args.slacks)
         setup_lines = [line for line in Path(args.setup).read_text().splitlines() if line.strip()]
         pending = read_pending(args.pending)
-    except (OSError, ParseError) as error:
+        unread = read_unread_inputs(args.allow)
+    except (OSError, ParseError, tomllib.TOMLDecodeError) as error:
         print(f"route check ERROR: {error}")
         return 2
+
+    setup_lines = drop_unread_inputs(setup_lines, unread)
 
     # MISSES
     misses = {

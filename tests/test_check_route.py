@@ -52,3 +52,42 @@ def test_unreadable_report_errors(tmp_path):
     result = run_check(tmp_path, "router_violations lots\n", CLEAN_SLACKS)
     assert result.returncode == 2
     assert "route check ERROR" in result.stdout
+
+
+ALLOW = '[[allow]]\nwhat = "unread_input"\nnames = ["ahb_hwdata[31]", "ahb_htrans[0]"]\nreason = "not read"\n'
+
+
+def run_with_allow(tmp_path, setup, allow=ALLOW):
+    (tmp_path / "allow.toml").write_text(allow)
+    files = {"counts": CLEAN_COUNTS, "slacks": CLEAN_SLACKS, "setup": setup, "pending": ""}
+    for name, text in files.items():
+        (tmp_path / name).write_text(text)
+    command = [sys.executable, str(SCRIPT), "--level", "rae_top", "--allow", str(tmp_path / "allow.toml")]
+    for name in files:
+        command += [f"--{name}", str(tmp_path / name)]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_allowed_unread_inputs_pass(tmp_path):
+    setup = "Warning: There are 2 unconstrained endpoints.\n  ahb_htrans[0]\n  ahb_hwdata[31]\n"
+    result = run_with_allow(tmp_path, setup)
+    assert result.returncode == 0, result.stdout
+
+
+def test_other_unconstrained_endpoint_still_fails(tmp_path):
+    setup = "Warning: There are 2 unconstrained endpoints.\n  ahb_htrans[0]\n  u_core.flop/SE\n"
+    result = run_with_allow(tmp_path, setup)
+    assert result.returncode == 1
+    assert "rae_top_constraints: 2 lines" in result.stdout
+
+
+def test_missing_input_delay_is_not_taken_out(tmp_path):
+    setup = "Warning: There is 1 input port missing set_input_delay.\n  ahb_htrans[0]\n"
+    result = run_with_allow(tmp_path, setup)
+    assert result.returncode == 1
+
+
+def test_allow_without_reason_errors(tmp_path):
+    setup = "Warning: There are 1 unconstrained endpoints.\n  ahb_htrans[0]\n"
+    result = run_with_allow(tmp_path, setup, allow='[[allow]]\nwhat = "unread_input"\nnames = ["ahb_htrans[0]"]\n')
+    assert result.returncode == 2
