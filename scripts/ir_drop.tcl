@@ -54,9 +54,59 @@ if {$level eq "top"} {
 
 # DESIGN
 read_def $::env(DEF)
+
+# HIERARCHICAL NAMES
+# The CSR block keeps its hierarchy in flat names (u_csr/...), which the DEF
+# reader stores with a bare divider. The timer then looks for an instance
+# u_csr and matches none of those nets in the parasitics, so the divider is
+# escaped in every such name first.
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    set escaped [string map {\\/ \\/ / \\/} $name]
+    if {$escaped ne $name && ![$object rename $escaped]} {
+        puts stderr "IR drop: $name could not be renamed to $escaped"
+        exit 2
+    }
+}
+
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+
+# PARASITICS CHECK
+# A driver that the parasitics leave out is allowed only where its net has
+# no wire, such as an unconnected output. Any other means that the SPEF and
+# the design do not match, and its net's load would be missing from the power.
+set report $out_dir/parasitics.rpt
+report_parasitic_annotation -report_unannotated > $report
+set handle [open $report]
+set listed [split [read $handle] \n]
+close $handle
+set missing {}
+foreach line $listed {
+    set pin_name [string trim $line]
+    if {$pin_name eq "" || [string match "Found *" $pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $pin_name]
+    }
+    if {$pin eq ""} {
+        puts stderr "IR drop: the unannotated driver $pin_name is not in the design"
+        exit 2
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [[sta::sta_to_db_net $net] getWire] ne "NULL"} {
+        lappend missing $pin_name
+    }
+}
+if {[llength $missing]} {
+    puts stderr "IR drop: [llength $missing] routed nets have no parasitics in $::env(SPEF), first [join [lrange $missing 0 4] {, }]"
+    exit 2
+}
+
 set supply 0.7
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
@@ -232,6 +282,7 @@ puts $summary "level $level"
 puts $summary "supply_v $supply"
 puts $summary "activity $activity"
 puts $summary "macros $macros"
+puts $summary "unannotated_nets [llength $missing]"
 puts $summary [format "cell_power_w %.6f" $cell_w]
 puts $summary [format "macro_power_w %.6f" $macro_w]
 puts $summary [format "slice_power_w %.6f" $slice_w]

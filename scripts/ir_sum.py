@@ -76,9 +76,12 @@ def read_level(folder, level):
         if len(parts) != 2:
             raise SumError(f"{summary}:{number}: unreadable line {line!r}")
         figures[parts[0]] = parts[1]
-    for key in ("level", "supply_v", "activity", "total_power_w", "VDD_cell_drop_v", "VSS_cell_drop_v", "complete"):
+    for key in ("level", "supply_v", "activity", "total_power_w", "VDD_cell_drop_v", "VSS_cell_drop_v",
+                "unannotated_nets", "complete"):
         if key not in figures:
             raise SumError(f"{summary} lacks {key}")
+    if int(figures["unannotated_nets"]) != 0:
+        raise SumError(f"{summary}: {figures['unannotated_nets']} routed nets were analysed without their parasitics")
     if figures["level"] != level:
         raise SumError(f"{summary} is the analysis of the {figures['level']}, not of the {level}")
     if level == "top":

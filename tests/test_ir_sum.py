@@ -16,7 +16,7 @@ def write_level(folder, level, vdd_volts, vss_volts, power_w=0.1, lumped_volts=0
     folder.mkdir(parents=True, exist_ok=True)
     feed = "VDD_feed_points 3\nVSS_feed_points 2\n" if level == "top" else "VDD_feed_points 0\nVSS_feed_points 0\n"
     (folder / "summary.txt").write_text(
-        f"level {level}\nsupply_v 0.7\nactivity 0.1\nmacros 18\ncell_power_w {power_w}\n"
+        f"level {level}\nsupply_v 0.7\nactivity 0.1\nmacros 18\nunannotated_nets 0\ncell_power_w {power_w}\n"
         f"macro_power_w 0.0\nslice_power_w 0.0\ntotal_power_w {power_w}\n"
         f"VDD_cell_drop_v {vdd_volts}\nVDD_cell_worst u_buf@1.0,2.0\n"
         f"VDD_block_node_drop_v {lumped_volts}\nVDD_block_node_worst u_ram\n"
@@ -108,6 +108,26 @@ def test_lumped_macro_node_is_reported_apart(tmp_path):
     result = run_sum(tmp_path)
     assert result.returncode == 0, result.stdout
     assert "VDD worst drop at the lumped node of a macro or slice 10.000%, at any node 10.000%" in result.stdout
+
+
+def test_nets_without_parasitics_fail(tmp_path):
+    write_level(tmp_path / "slice", "slice", 0.001, 0.001)
+    write_level(tmp_path / "top", "top", 0.001, 0.001)
+    summary = tmp_path / "top" / "summary.txt"
+    summary.write_text(summary.read_text().replace("unannotated_nets 0", "unannotated_nets 1028"))
+    result = run_sum(tmp_path)
+    assert result.returncode == 1
+    assert "1028 routed nets were analysed without their parasitics" in result.stdout
+
+
+def test_summary_without_parasitics_check_fails(tmp_path):
+    write_level(tmp_path / "slice", "slice", 0.001, 0.001)
+    write_level(tmp_path / "top", "top", 0.001, 0.001)
+    summary = tmp_path / "slice" / "summary.txt"
+    summary.write_text(summary.read_text().replace("unannotated_nets 0\n", ""))
+    result = run_sum(tmp_path)
+    assert result.returncode == 1
+    assert "lacks unannotated_nets" in result.stdout
 
 
 def test_missing_cell_drop_fails(tmp_path):
