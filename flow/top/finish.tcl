@@ -7,7 +7,7 @@ set extra_libs [dict create slow [list $::env(SLICE_LIB)] fast [list $::env(SLIC
 source flow/common/corners.tcl
 
 # DESIGN
-read_db $out_dir/routed.odb
+read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

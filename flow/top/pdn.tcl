@@ -7,16 +7,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5/M6 straps serve the bands and channels. The slices block
 # M1 to M6, so only the M7 straps cross them, landing on their M6 pins, and
-# the M8/M9 mesh carries the current from the bumps.
+# the M8/M9 mesh carries the current from the bumps. M8 at a 10 um pitch
+# keeps each M7 strap's run to a slice pin within 5 um. Each bump lands on
+# three M9 straps of its rail, all under its 16 um pad. At a 4 um pitch
+# pdngen left out every second M9 strap, so they stand 6 um apart.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 23.12 -starts_with POWER \
-  -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
+foreach offset {17.92 23.92 29.92} {
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset -starts_with POWER \
+    -extend_to_boundary
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -34,9 +39,9 @@ pdngen
 
 # BUMP FEED POINTS
 # Bumps sit at 50 um per rail, VDD and VSS staggered by 25 um in both
-# directions, each over one M9 strap of its net. M9 may be at most 2 um wide,
-# so no landing is drawn. Each bump feeds its strap at seven points spread
-# over its 16 um pad instead, and these are listed as the rail's sources.
+# directions, each over three M9 straps of its net. M9 may be at most 2 um
+# wide, so no landing is drawn. Each bump feeds every strap under its 16 um
+# pad at seven points instead, and these are listed as the rail's sources.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set m9 [[[ord::get_db] getTech] findLayer M9]
@@ -59,17 +64,19 @@ foreach {net_name first} {VDD 25.0 VSS 50.0} {
   set bumps 0
   for {set y $first} {$y + 8.0 < [ord::dbu_to_microns [$die yMax]]} {set y [expr {$y + 50.0}]} {
     for {set x $first} {$x + 8.0 < [ord::dbu_to_microns [$die xMax]]} {set x [expr {$x + 50.0}]} {
-      set nearest [lindex $straps 0]
+      set landed {}
       foreach strap $straps {
-        if {abs($strap - $x) < abs($nearest - $x)} {
-          set nearest $strap
+        if {abs($strap - $x) <= 7.0} {
+          lappend landed $strap
         }
       }
-      if {abs($nearest - $x) > 8.0} {
-        error "no $net_name strap under the bump at ($x, $y)"
+      if {[llength $landed] != 3} {
+        error "[llength $landed] $net_name straps under the bump at ($x, $y), not 3"
       }
-      foreach dy {-7.2 -4.8 -2.4 0.0 2.4 4.8 7.2} {
-        lappend points [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $dy}]]
+      foreach strap $landed {
+        foreach dy {-7.2 -4.8 -2.4 0.0 2.4 4.8 7.2} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+        }
       }
       incr bumps
     }
