@@ -105,7 +105,10 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb $(SLICE_FAST_LIB) flow/top/cts.tcl flo
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/cts.odb flow/top/route.tcl flow/common/corners.tcl constraints/rae_top.sdc
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/route.log flow/top/route.tcl > /dev/null
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/routed.odb flow/top/finish.tcl flow/common/corners.tcl flow/common/vt.tcl
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.odb flow/top/eco.tcl flow/common/corners.tcl constraints/rae_top.sdc
+	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/eco.log flow/top/eco.tcl > /dev/null
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/top/finish.tcl flow/common/corners.tcl flow/common/vt.tcl
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/finish.log flow/top/finish.tcl > /dev/null
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/route_check.txt: $(TOP_DIR)/final.odb
