@@ -821,6 +821,62 @@ the six slice clock pins, balanced to the slices' internal insertion delay.
 Clock gates are ASAP7 ICG cells with their test enable on ``scan_en``, one for
 each lane context, each queue and each register group.
 
+Clock tree
+~~~~~~~~~~
+
+A slice's flops sit 269 to 357 ps behind its clock pin at SS (the slice
+view's clock tree paths, 316 ps on average in ``slice-signoff-3``). For no
+skew between the top's registers and the slices', each slice pin must see the
+clock that much earlier than the top's registers, so the top's insertion
+delay is bound by the slowest slice pin plus 316 ps.
+
+The pin enters on the west, in the horizontal channel. Buffers can stand only
+in the south band, the north band and the two side margins, since the
+channels keep no rows. The shortest route to the farthest slice pin (the
+east column's front slice) runs about 500 um along the band and 117 um up
+its vertical channel. With a strong buffer every 90 um that is about 280 ps
+at SS, so the top's registers can be balanced at about 600 ps. Below the
+band's taps, the top's registers hang behind 146 clock gates (20,787 of
+22,834 flops), which add the gate and two or three levels of their own tree,
+about 150 ps, so the band's taps are due at about 450 ps. The skew of the
+port registers must stay within 30 ps of their mean, the sign-off bound on
+ASAP7.
+
+The stock tree builder balances the slices and the gated groups, but reaches
+every sink through a tree over the whole die of up to 24 levels of BUFx4 to
+BUFx12f cells. Its figures at the tree stage, on placement parasitics
+(estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Slice pins
+     - Clock gates
+     - Top flops, median (p5 to p95)
+     - Setup, hold buffers
+   * - stock, ``top-route-6``
+     - 564 to 628 ps
+     - 686 to 885 ps
+     - 924 ps (913 to 940)
+     - -30.7 ps, 20,539
+   * - stock with cloned gates, on an earlier placement
+     - the same as the stock tree on that placement
+     - the same
+     - the same
+     - the same
+   * - stock, BUFx8 to BUFx24, 100 um between buffers
+     - 477 to 875 ps over all sinks (the tree builder's report)
+     - not read
+     - not read
+     - -72.4 ps, 21,612
+
+Cloning the gates changed nothing, and stronger cells made the tree neither
+shallower nor faster. The designed trunk of the derivation above, from the
+west pin along the band with taps under each slice column and region trees
+below, has not been built in this pass, so the top runs at about 920 ps of
+insertion, with 5% OCV on all of it. This is open.
+
 Every crossing between the domains sits behind a synchronizer wrapper:
 
 - Configuration reaches the core as one word over a request and acknowledge
@@ -889,6 +945,149 @@ cells. Six such slices over the 751.09 x 536.49 um die (0.403 mm2) make about
 0.9 to 1.1 W/mm2 before the top's own logic. The slice figure has not been
 updated for the synthesized size, and all of these are estimates until the
 workload run gives the activity.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The top carries the current of the six slices from the bumps down to their M6
+supply pins, and that of its own logic in the bands. Each slice draws
+155.58 mW at TT in its sign-off run (``slice-signoff-3``), which is 222 mA on
+each rail at 0.7 V. Our own analysis of ``top-route-4`` gives the top's logic
+80 mW at 10% activity. The die therefore draws about 1.01 W, 1.45 A on each
+rail, or 2.5 W/mm2 over its 0.403 mm2. Over a slice (221.62 x 205.20 um) the
+density is 3.4 W/mm2, or 4.9 uA per um2 on each rail, and this density sizes
+the grid.
+
+The bumps stand 50 um apart on each rail, with VDD and VSS staggered by 25 um
+in both directions. The die holds 165 VDD and 140 VSS bumps, so a VDD bump
+carries about 9 mA and a VSS bump about 10 mA. The first VSS bump row lies
+50 um from the south edge, above the south band's logic. M8 and M9 may be at
+most 2 um wide, so a bump's 16 um pad is not drawn on M9. The bump instead
+feeds every strap of its rail under the pad at seven points 2.4 um apart, and
+the analysis and sign-off take these points as the rail's sources.
+
+From a bump the current passes these layers to a slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps of one rail
+     - Pitch
+     - Vias down at each crossing
+   * - M9, vertical
+     - three of 2.0 um, 6 um apart, under each bump column
+     - 50 um
+     - 17 x 18 cuts to M8
+   * - M8, horizontal
+     - 2.0 um
+     - 10 um
+     - 26 x 7 cuts to M7
+   * - M7, vertical
+     - 0.544 um
+     - 21.6 um
+     - 4 x 7 cuts to the slice pins
+   * - Slice supply pins, M6
+     - 0.288 um, 38 on each rail
+     - 5.4 um
+     - inside the slice
+
+About ten M7 straps of each rail cross a slice, so a slice is fed through
+about 380 via arrays on each rail, 0.6 mA each.
+
+We estimate the drop at the worst point of a bump's 50 x 50 um cell over a
+slice, 25 um from the bump in each direction. A strap that is fed at one end
+and collects a uniform density J from a band of width P over a length L drops
+J P r L^2 / 2, where r is its resistance per um. The kit's extraction rules
+give M7 0.40, M8 0.34 and M9 0.36 ohm per square.
+
+.. list-table:: Estimated drop over a slice, 4.9 uA per um2
+   :header-rows: 1
+
+   * - Path
+     - First grid
+     - Revised grid
+   * - M9, from the pad's edge to mid-way between bumps (P 50 um, L 17 um)
+     - 7.9 mV (one 1.6 um strap)
+     - 2.1 mV (three 2.0 um straps)
+   * - M8, from the bump column to mid-way between columns
+     - 7.6 mV (1.6 um at 25 um, L 24.2 um)
+     - 1.3 mV (2.0 um at 10 um, L 18 um)
+   * - M7, between M8 crossings (P 21.6 um)
+     - 6.1 mV (L 12.5 um)
+     - 1.0 mV (L 5 um)
+   * - Vias down to the slice pins
+     - 0.5 mV
+     - 0.2 mV
+   * - Sum
+     - 22 mV, 3.1%
+     - 4.6 mV, 0.7%
+
+The first grid, with one 1.6 um M9 strap under each bump and 1.6 um M8 straps
+at 25 um, cannot hold the top's 2% share (14 mV) over a slice. The revised
+grid leaves most of the share to the bands' own rails and to the error of
+this estimate. It takes no signal track, since the top routes signals only up
+to M7.
+
+Our static IR analysis agrees. The slices draw the power of their own
+analysis in it, and the top is fed at the bump points. The revised grids were
+built by the router's grid generator on the routed database of
+``top-route-4`` and analysed with the same parasitics. All of these figures
+are estimates.
+
+.. list-table:: Worst drop at a standard cell, 10% activity
+   :header-rows: 1
+
+   * - Top grid
+     - Top VDD
+     - Top VSS
+     - Slice and top, VDD
+     - Slice and top, VSS
+   * - First grid (``top-route-4`` as routed)
+     - 3.22%
+     - 3.87%
+     - 3.75%
+     - 4.38%
+   * - M8 of 2.0 um at 10 um alone
+     - 1.60%
+     - 2.47%
+     - 2.13%
+     - 2.98%
+   * - Three M9 straps under each bump alone
+     - 1.96%
+     - 2.59%
+     - 2.50%
+     - 3.10%
+   * - Revised grid, both
+     - 1.43%
+     - 1.83%
+     - 1.96%
+     - 2.34%
+   * - Revised grid, and M5 straps at 2.7 um
+     - 0.84%
+     - 1.17%
+     - 1.38%
+     - 1.68%
+
+- The slice's own share is 0.54% on VDD and 0.51% on VSS (``slice-route-2``).
+- The slices draw 144.0 mW each in the analysis, 7% below their sign-off
+  power, so the slices' part of the top's drop reads about as much low.
+- In the revised grid the worst top drops lie on two rows of the south band
+  (y = 22 and 59 um), where clock buffers abut on one pair of M1 and M2
+  rails between M5 straps 5.4 um apart. Elsewhere the top stays under 1.0%.
+  M5 straps at 2.7 um, as in the slice, halve that rail drop. They also
+  double the M5 straps and the M2 to M5 via stacks in the south band, the
+  block's hardest routing, so we take them only if the band still routes.
+  That trial was analysed with parasitics extracted on its own database,
+  1.8% more capacitance in all, because its new M5 straps overlap wires
+  routed before them.
+- The analysis draws a slice's whole current at one node joined to all of its
+  pins. The drop at that node (6.8% in the revised grid) is reported apart and
+  not judged, and the top has no cells over the slices. The drop at the
+  slices' pins therefore rests on the estimate above.
+- Sign-off takes 0.40 ohm per square on M8 and M9. On the first grid its ir
+  check read VSS 2.43% at (253.4, 22.1) um in the south band and VDD within
+  2% (``top-route-6``), less than our analysis.
 
 Scan and test
 -------------
