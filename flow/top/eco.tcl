@@ -13,30 +13,97 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
-# scan_en is freed so that repair sees the shift paths' hold. Its setup
-# belongs to shift mode at 10 ns, not to the functional period.
+# scan_en is freed so that the shift paths' hold is seen. Its setup belongs
+# to shift mode at 10 ns, not to the functional period.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # VIA RESISTANCE
-# The technology LEF gives the cuts no resistance, so the routed repair saw
-# none, while sign-off extracts with the kit's cut resistances. The ECO
-# extracts with the same values, so that its slack and slew are read as
-# sign-off reads them.
+# The technology LEF gives the cuts no resistance, while sign-off extracts
+# with the kit's cut resistances. The ECO extracts with the same values.
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
-# ECO
-# The last hold, setup and slew misses are mended on the routed design, with
-# margins measured against sign-off on top-route-6: sign-off read setup at SS
-# 22 ps worse than the flow (-39.2 against -17.5 ps) and FF hold 5 ps worse
-# (-1.3 against +3.9 ps).
-repair_routed_timing -rounds 2 -all_gains -setup_margin 25 -hold_margin 8 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -output_drc $out_dir/eco_drc.rpt -droute_end_iter 16]
+proc extract {} {
+  global platform out_dir
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  write_spef $out_dir/eco.spef
+  read_spef $out_dir/eco.spef
+}
+
+# HOLD ECO
+# Sign-off read FF hold 5 ps below the flow on top-route-6 (-1.3 against
+# +3.9 ps), at scan inputs and at two AHB inputs. Every endpoint under 8 ps
+# of hold at FF whose setup has 100 ps to spare gets a buffer at its pin,
+# for up to three passes. The other cells keep their places, and only the
+# nets that the buffers cut are routed again.
+set hold_margin 8.0
+set setup_spare 100.0
+set block [ord::get_db_block]
+set added 0
+set touched {}
+extract
+for {set pass 0} {$pass < 3} {incr pass} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[sta::sta_to_db_pin $pin] eq "NULL" || [get_property $pin slack_max] < $setup_spare} {
+      continue
+    }
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    set made [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name eco_hold -net_name eco_hold_net]
+    set buffer [sta::sta_to_db_inst $made]
+    foreach buffer_iterm [$buffer getITerms] {
+      set net [$buffer_iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] 1
+      }
+    }
+    incr added
+  }
+  puts "hold ECO pass $pass: [llength $pins] endpoints buffered"
+  estimate_parasitics -placement
+}
+puts "hold ECO: $added buffers"
+
+# LEGALIZE AND ROUTE
+if {$added} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -start_incremental
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 16
+  extract
+}
+report_worst_slack -min
+report_worst_slack -max
 
 # SAVE
 write_db $out_dir/eco.odb

@@ -20,6 +20,24 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# FINAL GRID
+# The dense M8/M9 mesh replaces the floorplan's coarse one. Both lay the same
+# rails and M5 to M7 straps, and no signal runs above M7, so the routing
+# stays as it is.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+set ::top_mesh dense
+source flow/top/pdn.tcl
+
 # FILL
 # Fillers and decaps come in each Vt, so that every gap takes the implant of
 # its neighbours.

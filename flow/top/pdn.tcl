@@ -7,19 +7,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5/M6 straps serve the bands and channels. The slices block
 # M1 to M6, so only the M7 straps cross them, landing on their M6 pins, and
-# the M8/M9 mesh carries the current from the bumps. M8 at a 10 um pitch
-# keeps each M7 strap's run to a slice pin within 5 um. Each bump lands on
-# three M9 straps of its rail, all under its 16 um pad. At a 4 um pitch
-# pdngen left out every second M9 strap, so they stand 6 um apart.
+# the M8/M9 mesh carries the current from the bumps. The floorplan lays a
+# coarse mesh, and the finishing stage lays the dense one after routing: M8
+# at a 10 um pitch keeps each M7 strap's run to a slice pin within 5 um, and
+# each bump lands on three M9 straps of its rail, all under its 16 um pad.
+# Laid at the floorplan, the dense mesh left the routed top at -48 ps and
+# 5.4 ns TNS against -17.5 ps and 0.1 ns (top-route-7a), though no signal
+# runs above M7. At a 4 um pitch pdngen left out every second M9 strap, so
+# they stand 6 um apart.
+set mesh [expr {[info exists ::top_mesh] ? $::top_mesh : "coarse"}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
-foreach offset {17.92 23.92 29.92} {
-  add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset -starts_with POWER \
+if {$mesh eq "dense"} {
+  set straps_per_bump 3
+  add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
+  foreach offset {17.92 23.92 29.92} {
+    add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset -starts_with POWER \
+      -extend_to_boundary
+  }
+} else {
+  set straps_per_bump 1
+  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 25.0 -offset 5.0
+  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 23.12 -starts_with POWER \
     -extend_to_boundary
 }
 add_pdn_connect -grid top -layers {M1 M2}
@@ -70,8 +83,8 @@ foreach {net_name first} {VDD 25.0 VSS 50.0} {
           lappend landed $strap
         }
       }
-      if {[llength $landed] != 3} {
-        error "[llength $landed] $net_name straps under the bump at ($x, $y), not 3"
+      if {[llength $landed] != $straps_per_bump} {
+        error "[llength $landed] $net_name straps under the bump at ($x, $y), not $straps_per_bump"
       }
       foreach strap $landed {
         foreach dy {-7.2 -4.8 -2.4 0.0 2.4 4.8 7.2} {
