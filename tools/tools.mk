@@ -81,6 +81,14 @@ CHECK_SLICE_FLOORPLAN = python3 scripts/check_floorplan.py --level slice --def $
 # TOP LAYOUT
 TOP_DIR   := build/rae_top/layout
 TOP_OUTLINE ?= base
+
+# THREADS
+# Each level's layout steps run at the thread count of its runs of record,
+# so that a rebuild repeats them exactly.
+SLICE_THREADS ?= 6
+TOP_THREADS   ?= 4
+$(SLICE_DIR)/%: THREADS = $(SLICE_THREADS)
+$(TOP_DIR)/%: THREADS = $(TOP_THREADS)
 SLICE_LEF ?= build/rae_slice/views/rae_slice.lef
 SLICE_FAST_LIB ?= build/rae_slice/views/rae_slice_fast.lib
 TOP_ENV    = TOP_BUILD=$(TOP_DIR) TOP_OUTLINE=$(TOP_OUTLINE) TOP_NETLIST=build/rae_top/synth/rae_top.v TOP_SDC=constraints/rae_top.sdc \
@@ -108,7 +116,7 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/cts.odb flow/top/route.tcl flow/common/corners
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.odb flow/top/eco.tcl flow/common/corners.tcl constraints/rae_top.sdc
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/eco.log flow/top/eco.tcl > /dev/null
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/top/finish.tcl flow/common/corners.tcl flow/common/vt.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/top/finish.tcl flow/top/pdn.tcl flow/common/corners.tcl flow/common/vt.tcl
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/finish.log flow/top/finish.tcl > /dev/null
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/route_check.txt: $(TOP_DIR)/final.odb
