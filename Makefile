@@ -81,14 +81,17 @@ CORNER_NAMES = slow typical fast
 top-views: $(foreach corner,$(CORNER_NAMES),$(TOP_DIR)/views/rae_top_$(corner).lib)
 $(TOP_DIR)/views/rae_top.lef: $(TOP_DIR)/views/rae_top_slow.lib
 
-handoff: final-slice slice-views final-top top-views
-	mkdir -p build/handoff/rae_slice build/handoff/rae_top
-	cp build/rae_slice/final.gds build/rae_slice/final.v build/rae_slice/final.spef build/rae_slice/views/rae_slice.lef \
-		$(foreach corner,$(CORNER_NAMES),build/rae_slice/views/rae_slice_$(corner).lib) \
+handoff: final-slice slice-views final-top top-views final-top-rev top-views-rev south-pins
+	mkdir -p build/handoff/rae_slice build/handoff/rae_top build/handoff/rae_top_rev
+	cp build/rae_slice/final.gds build/rae_slice/final.odb build/rae_slice/final.v build/rae_slice/final.spef \
+		build/rae_slice/views/rae_slice.lef $(foreach corner,$(CORNER_NAMES),build/rae_slice/views/rae_slice_$(corner).lib) \
 		constraints/rae_slice.sdc constraints/rae_slice_shift.sdc build/handoff/rae_slice
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/views/rae_top.lef \
-		$(foreach corner,$(CORNER_NAMES),$(TOP_DIR)/views/rae_top_$(corner).lib) \
-		constraints/rae_top.sdc constraints/rae_top_shift.sdc build/handoff/rae_top
+	for level in rae_top:$(TOP_DIR) rae_top_rev:$(REV_DIR); do \
+		name=$${level%%:*}; dir=$${level#*:}; \
+		cp $$dir/final.gds $$dir/final.odb $$dir/final.v $$dir/final.spef $$dir/views/rae_top.lef \
+			$(foreach corner,$(CORNER_NAMES),$$dir/views/rae_top_$(corner).lib) $$dir/south_pins.csv \
+			constraints/rae_top.sdc constraints/rae_top_shift.sdc build/handoff/$$name || exit 1; \
+	done
 
 # ROUTE CHECK
 # Router violations, wiring faults, negative slack on the flow's own
@@ -106,7 +109,7 @@ CHECK_ROUTE = python3 scripts/check_route.py --level $(1) --counts $(2)/route_ch
 .PHONY: ci ci-tests ci-function ci-slice ci-top ci-top-rev ci-flow ci-dft signoff
 
 # The slice comes first. The function checks and the two outlines of the top
-# then run side by side, each top at 4 threads, as the runs of record do.
+# then run side by side, at the thread counts that tools/tools.mk pins.
 ci: ci-tests
 	$(MAKE) -j 3 ci-function ci-top ci-top-rev
 	$(MAKE) ci-dft
@@ -121,10 +124,10 @@ ci-function:
 ci-slice: place-slice check-slice early-slice final-slice check-route-slice slice-views
 
 ci-top: ci-slice
-	$(MAKE) THREADS=4 place-top check-top early-top final-top check-route-top
+	$(MAKE) place-top check-top early-top final-top check-route-top
 
 ci-top-rev: ci-slice
-	$(MAKE) THREADS=4 place-top-rev check-top-rev final-top-rev check-route-top-rev
+	$(MAKE) place-top-rev check-top-rev final-top-rev check-route-top-rev
 
 ci-flow: ci-top ci-top-rev
 
@@ -136,7 +139,8 @@ ci-dft: ci-flow
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command at
 # each level, slice first, and the project's own checks.
-signoff: final-slice slice-views final-top handoff
+signoff: final-slice slice-views final-top final-top-rev handoff
 	signoff run signoff/rae_slice.toml -j 4
 	signoff run signoff/rae_top.toml -j 4
-	$(MAKE) eq-slice-layout eq-top-layout scan-shift-slice scan-shift-top
+	signoff run signoff/rae_top_rev.toml -j 4
+	$(MAKE) eq-slice-layout eq-top-layout scan-shift-slice scan-shift-top check-pins metrics flat-timing clock-report ir-drop

@@ -27,3 +27,9 @@ top-route-5,2026-12-23,1926ea3,rae_top,final,,291567,-148.53,-42558.30,1.48,,0,"
 slice-signoff-2,2026-12-22,6e5ee03,rae_slice,signoff,92049,22972,5.51,,3.52,,,"whole run with --record: 25 checks pass; failed only on pending rows that no longer failed (ir, mutants, record); the bench changed during the run; estimates"
 slice-signoff-3,2026-12-23,d484806+work,rae_slice,signoff,92049,22972,5.51,,3.52,,,"whole run with --record on the layout of slice-route-2: SIGNOFF PASS, 27 checks; power 155.58 mW; workload 2574 per kcycle; estimates"
 top-signoff-2,2026-12-23,d484806+work,rae_top,signoff,,,-266.05,-10950,-2.74,,,"whole run on top-route-4 stopped after 98 min with 12 checks passed (crossings 8 of 8, structure, equiv, rtl, bench, coverage); slack group run after it: setup SS -266.1 ps (289 endpoints), TT -62.7 ps, hold FF -2.74 ps (2 endpoints); gatesim 20 of 20; electrical, lvs, drc, power, ir not judged in this pass; estimates"
+slice-route-3,2026-12-23,18b45f4,rae_slice,final,,,0.00,0.00,4.06,,0,"the slice closed again with the 70 ps clock edge that the top delivers at its pin; synthesis netlist unchanged by the SDC (compared); 0 violations, 0 wiring faults; SLVT 0.00%; estimates"
+top-route-6,2026-12-23,4d7e789,rae_top,final,,,-17.53,-100.36,3.97,1825,0,"make final-top at 4 threads: a fixed buffer under each of the 2910 back-row slice pins; scan_en timed; 0 violations, 0 wiring faults; sign-off SS setup -39.2 ps (288 endpoints, TNS 1.14 ns), TT +121 ps, FF hold -1.26 ps (5), 273 slew pins, IR VSS 2.43%; estimates"
+top-rev-route-1,2026-12-23,4d7e789,rae_top_rev,final,,,-41.01,-1497.57,3.76,1239,0,"revised outline, trial: the same scripts with TOP_OUTLINE=revised; its back-row chain pins sat 0.24 um low (fixed in a65b7f7); 0 violations, 0 wiring faults; estimates"
+top-route-7a,2026-12-23,127f7d6+work,rae_top,route,,,-103.07,-3215.90,2.10,1047,0,"trial: dense M8/M9 mesh at the floorplan and the back-row wires at twice the M7 width; setup after routed repair -103 ps; stopped, the wider wires dropped"
+top-route-7b,2026-12-23,127f7d6,rae_top,final,,,-47.99,-5397.64,5.07,2075,0,"trial: dense M8/M9 mesh at the floorplan, ECO stage with margins; setup -48.0 ps and TNS 5.4 ns against -17.5 ps and 0.1 ns for top-route-6; the dense mesh moved to after routing"
+top-rev-route-2,2026-12-23,127f7d6,rae_top_rev,final,,,-120.77,-3110.11,2.54,393,0,"trial as top-route-7b in the revised outline; the ECO's second round traded worst slack for total (-73 to -121 ps)"
