@@ -79,6 +79,7 @@
       "+test=workload",
       "+test=short_batches",
       "+test=ordering",
+      "+test=hold_release",
       "+test=one_slice",
       "+test=core_reset",
       "+test=fabric_reset",

@@ -70,6 +70,7 @@
       "+test=short_batches",
       "+test=ordering",
       "+test=drains",
+      "+test=hold_release",
       "+test=one_slice",
       "+test=core_reset",
       "+test=fabric_reset",

@@ -103,13 +103,21 @@ module rae_mem_model
     return $sformatf("mem%0d", PORT);
   endfunction
 
+  function automatic bit held(bit write, bit [39:0] address, int now);
+    if (write)
+      return write_release_cycle.exists(address[39:12]) && now < write_release_cycle[address[39:12]];
+    return read_release_cycle.exists(address[39:12]) && now < read_release_cycle[address[39:12]];
+  endfunction
+
   // Any ID whose oldest response is due may go next, which reorders across IDs.
   function automatic int pick_ready(bit write, int now);
     int ready_ids [$];
     for (int id = 0; id < 16; id++) begin
-      if (write && write_queue[id].size() > 0 && write_queue[id][0].due <= now)
+      if (write && write_queue[id].size() > 0 && write_queue[id][0].due <= now &&
+          !held(1, write_queue[id][0].address, now))
         ready_ids.push_back(id);
-      if (!write && read_queue[id].size() > 0 && read_queue[id][0].due <= now)
+      if (!write && read_queue[id].size() > 0 && read_queue[id][0].due <= now &&
+          !held(0, read_queue[id][0].address, now))
         ready_ids.push_back(id);
     end
     if (ready_ids.size() == 0)
@@ -187,6 +195,7 @@ module rae_mem_model
         read_queue[arid].push_back(request);
         lines_read++;
         open_reads++;
+        port_reads[PORT]++;
       end
 
       // R

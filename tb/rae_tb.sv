@@ -964,6 +964,117 @@ module rae_tb;
     write_latency = 96;
   endtask
 
+  // Eight one-record pages a slice, with their line reads held at the memory port. Each of the
+  // six lane contexts of a slice (three lanes of two) takes a page and reads its line, and the
+  // other two pages wait for a context until the reads return.
+  task automatic every_context_busy();
+    record_t   records [$];
+    bit [27:0] pages [$];
+    int        reads_before [6];
+
+    records.delete();
+    for (int slice = 0; slice < 6; slice++) begin
+      reads_before[slice] = port_reads[slice];
+      random_pages(pages, 8, slice);
+      foreach (pages[index]) begin
+        read_release_cycle[pages[index]] = 32'h7FFF_FFFF;
+        records.push_back(make_record(pages[index], 9'(random_below(512)), random_opcode(), random_operand(),
+                                      records.size() < 32, 5'(records.size())));
+      end
+    end
+    send_records(new_tag(), records);
+    wait_flits(expected_flits_in);
+    core_cycles(300);
+    for (int slice = 0; slice < 6; slice++)
+      if (port_reads[slice] - reads_before[slice] != 6)
+        fail($sformatf("mem%0d: %0d pages read with every read held, expected one for each of 6 contexts",
+                       slice, port_reads[slice] - reads_before[slice]));
+    read_release_cycle.delete();
+    wait_idle(2000);
+  endtask
+
+  // RUN: HOLD RELEASE
+  // A page of each slice drains twice, and its first drain is handed out while other pages of the
+  // slice take the holds below, so that it takes holds 0 to 11 of dispatch in turn. Their write
+  // responses are then let go, while the page's own is held at the memory port until a few cycles
+  // after the second batch is offered. The second drain thus reaches dispatch in the cycle before,
+  // in and after the cycle in which its page's hold is released (in it at a lead of 6 cycles).
+  // Twelve holds are all that the lanes' hold queues keep, so holds 12 to 14 are taken only in the
+  // two cycles of a release stage, and are not reached here.
+  task automatic run_hold_release();
+    record_t   records [$];
+    bit [27:0] pages [$];
+    bit [27:0] held [6];
+    bit [27:0] others [6][11];
+
+    power_up();
+    read_latency = 8;
+    write_latency = 8;
+    every_context_busy();
+    for (int slice = 0; slice < 6; slice++) begin
+      random_pages(pages, 12, slice);
+      held[slice] = pages[0];
+      for (int index = 0; index < 11; index++)
+        others[slice][index] = pages[index + 1];
+    end
+
+    for (int hold = 0; hold < 12; hold++) begin
+      for (int lead = 5; lead <= 7; lead++) begin
+        int writes_before;
+
+        // Lower holds taken
+        writes_before = lines_written;
+        records.delete();
+        for (int index = 0; index < hold; index++) begin
+          for (int slice = 0; slice < 6; slice++) begin
+            write_release_cycle[others[slice][index]] = 32'h7FFF_FFFF;
+            records.push_back(make_record(others[slice][index], 9'(random_below(512)), random_opcode(),
+                                          random_operand()));
+          end
+        end
+        if (hold > 0)
+          send_records(new_tag(), records);
+        while (lines_written - writes_before < 6 * hold)
+          @(posedge core_clk);
+
+        // First drain, its write response held
+        writes_before = lines_written;
+        records.delete();
+        for (int slice = 0; slice < 6; slice++) begin
+          write_release_cycle[held[slice]] = 32'h7FFF_FFFF;
+          records.push_back(make_record(held[slice], 9'(random_below(8)), random_opcode(), random_operand(),
+                                        1, 5'(slice)));
+        end
+        send_records(new_tag(), records);
+        while (lines_written - writes_before < 6)
+          @(posedge core_clk);
+
+        // Lower holds released
+        for (int index = 0; index < hold; index++)
+          for (int slice = 0; slice < 6; slice++)
+            write_release_cycle.delete(others[slice][index]);
+        while (open_writes > 6)
+          @(posedge core_clk);
+        core_cycles(20);
+
+        // Second drain, offered ahead of the release
+        records.delete();
+        for (int slice = 0; slice < 6; slice++) begin
+          write_release_cycle[held[slice]] = core_cycle + 40;
+          records.push_back(make_record(held[slice], 9'(random_below(8)), 4'd6, random_operand(), 1,
+                                        5'(slice)));
+        end
+        core_cycles(40 - lead);
+        send_records(new_tag(), records);
+        wait_idle(2000);
+      end
+    end
+    write_release_cycle.delete();
+    read_latency = 96;
+    write_latency = 96;
+    finish_run();
+  endtask
+
   // RUN: BACK-PRESSURE AND RANDOM MIX
   task automatic run_random(bit backpressure);
     power_up();
@@ -1476,6 +1587,7 @@ module rae_tb;
       "drains":        run_drains();
       "core_reset":    run_core_reset();
       "fabric_reset":  run_fabric_reset();
+      "hold_release":  run_hold_release();
       "backpressure":  run_random(1);
       "random":        run_random(0);
       "malformed":     run_malformed();

@@ -128,6 +128,8 @@ package rae_tb_pkg;
   bit        error_page [bit [27:0]];
   bit        write_error_page [bit [27:0]];    // write responses alone in error
   int        slow_write_page [bit [27:0]];     // extra latency of the next line write of a page
+  int        write_release_cycle [bit [27:0]]; // no write response of a page leaves before this cycle
+  int        read_release_cycle [bit [27:0]];  // no read data of a page leaves before this cycle
 
   function automatic bit attr_read_ok(bit [3:0] arcache, bit [2:0] arprot);
     foreach (attr_allowed[index])
@@ -154,6 +156,7 @@ package rae_tb_pkg;
   int write_errors = 0;
   int open_reads = 0;
   int open_writes = 0;
+  int port_reads [6];
 
   // RECEIVE STREAM
   rx_flit_t rx_queue [$];
