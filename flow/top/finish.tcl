@@ -38,6 +38,28 @@ foreach net_name {VDD VSS} {
 set ::top_mesh dense
 source flow/top/pdn.tcl
 
+# The dense mesh's vias can meet signal wires that were routed beside the
+# coarse one: two M7 shorts with VSS in the revised outline's north band
+# (top-rev-route-3). The signal nets of any short are routed again.
+detailed_route -check_only -output_drc $out_dir/grid_drc.rpt
+set report [open $out_dir/grid_drc.rpt]
+set grid_shorts [lsort -unique [lmap {match name} [regexp -all -inline {net:([^ \n]+)} [read $report]] {
+  expr {$name in {VDD VSS} ? [continue] : $name}
+}]]
+close $report
+if {[llength $grid_shorts]} {
+  global_route -start_incremental
+  foreach name $grid_shorts {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/grid_drc.rpt -verbose 1 -droute_end_iter 16
+}
+puts "grid: [llength $grid_shorts] nets routed again"
+
 # FILL
 # Fillers and decaps come in each Vt, so that every gap takes the implant of
 # its neighbours.
