@@ -143,4 +143,4 @@ signoff: final-slice slice-views final-top final-top-rev handoff
 	signoff run signoff/rae_slice.toml -j 4
 	signoff run signoff/rae_top.toml -j 4
 	signoff run signoff/rae_top_rev.toml -j 4
-	$(MAKE) eq-slice-layout eq-top-layout scan-shift-slice scan-shift-top check-pins metrics flat-timing clock-report ir-drop
+	$(MAKE) eq-slice-layout eq-top-layout scan-shift-slice scan-shift-top check-pins metrics metrics-rev flat-timing clock-report ir-drop

@@ -24,7 +24,8 @@ TOP_POWER_SOURCES ?= $(TOP_LAYOUT)/power_sources.toml
 SDC_func          ?= constraints/rae_top.sdc
 SDC_shift         ?= constraints/rae_top_shift.sdc
 
-.PHONY: flat-timing clock-report ir-drop metrics estimated-views
+.PHONY: flat-timing clock-report ir-drop metrics metrics-rev estimated-views
+CHANNEL_LIMIT ?= 14
 
 # FLAT TIMING
 # The sessions of each mode and corner are made by the rule in
@@ -76,7 +77,11 @@ ir-drop: $(IR_DIR)/slice/summary.txt $(IR_DIR)/top/summary.txt scripts/ir_sum.py
 # METRICS
 metrics: $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF) scripts/metrics.py
 	python3 scripts/metrics.py --slice-def $(SLICE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
-		$(ANALYSIS_LEFS) --lef $(SLICE_VIEW_LEF) --summary $(ANALYSIS_DIR)/metrics.txt
+		$(ANALYSIS_LEFS) --lef $(SLICE_VIEW_LEF) --channel-limit $(CHANNEL_LIMIT) --summary $(ANALYSIS_DIR)/metrics.txt
+
+# The revised outline keeps its channels to 10 um, the base to 14 um.
+metrics-rev:
+	$(MAKE) TOP_DIR=build/rae_top_rev/layout ANALYSIS_DIR=build/ana_rev CHANNEL_LIMIT=10 metrics
 
 # ESTIMATED VIEWS
 # A level that is not routed yet can stand in for its final files through a
