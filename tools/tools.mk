@@ -145,9 +145,15 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) IMAGE_DEF=$(TOP_DIR)/placed.def IMAGE_FILE=$@ \
 		$(OPENROAD) flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
+# The revised outline is judged against the base outline's height (536.490
+# um, as flow/top/floorplan.tcl derives it): its side pins keep their base
+# positions and must stay out of the revised northern tenth, and it has no
+# 1.4:1 aspect of its own. make check-pins compares the two layouts pin by pin.
+BASE_DIE_HEIGHT = 536.490
 CHECK_TOP_FLOORPLAN = python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/placed.def \
 	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --lef $(SLICE_LEF) \
-	--flow flow/top/floorplan.tcl --flow flow/top/groute.tcl
+	--flow flow/top/floorplan.tcl --flow flow/top/groute.tcl \
+	--outline $(TOP_OUTLINE) $(if $(filter revised,$(TOP_OUTLINE)),--base-height $(BASE_DIE_HEIGHT))
 
 # TOP CHECKS
 # The early sign-off judges the placed DEF's constraints and taps, with the
