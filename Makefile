@@ -106,13 +106,15 @@ CHECK_ROUTE = python3 scripts/check_route.py --level $(1) --counts $(2)/route_ch
 # with the early sign-off and the floorplan and scan check on each placed
 # design, the route check on each finished one, the equivalence of each
 # layout netlist with the RTL and a shift through every chain.
-.PHONY: ci ci-tests ci-function ci-slice ci-top ci-top-rev ci-flow ci-dft signoff
+.PHONY: ci ci-tests ci-function ci-slice ci-top ci-top-rev ci-flow ci-dft dft-checks signoff
 
-# The slice comes first. The function checks and the two outlines of the top
-# then run side by side, at the thread counts that tools/tools.mk pins.
+# The slice and the top's synthesis come first. The function checks and the
+# two outlines of the top then run side by side, at the thread counts that
+# tools/tools.mk pins, each outline in one make of its own, so that no step
+# runs twice at once in one folder.
 ci: ci-tests
 	$(MAKE) -j 3 ci-function ci-top ci-top-rev
-	$(MAKE) ci-dft
+	$(MAKE) dft-checks
 
 ci-tests:
 	python3 -m pytest -q tests
@@ -121,19 +123,22 @@ ci-function:
 	signoff run signoff/rae_top.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/rae_top
 	signoff run signoff/rae_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci/rae_slice
 
-ci-slice: place-slice check-slice early-slice final-slice check-route-slice slice-views
+ci-slice: place-slice check-slice early-slice final-slice check-route-slice slice-views synth-top
 
 ci-top: ci-slice
 	$(MAKE) place-top check-top early-top final-top check-route-top
 
 ci-top-rev: ci-slice
-	$(MAKE) place-top-rev check-top-rev final-top-rev check-route-top-rev
+	$(REV_MAKE) place-top check-top final-top check-route-top
 
 ci-flow: ci-top ci-top-rev
 
 early-top: build/rae_slice/views/rae_slice_fast.lib build/rae_slice/views/rae_slice_typical.lib
 
 ci-dft: ci-flow
+	$(MAKE) dft-checks
+
+dft-checks:
 	$(MAKE) eq-slice-layout eq-top-layout scan-shift-slice scan-shift-top check-pins
 
 # SIGN-OFF
