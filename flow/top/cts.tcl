@@ -20,8 +20,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # The core clock reaches the top's own registers and the six slices' clock
 # pins, whose views carry the slices' insertion delay, so the tree is
 # balanced to it. The fabric clock serves the CSR block alone.
+# The skew limit is the tree builder's own reserve (CTS-0911) with a little
+# room: under a limit of 25 ps it kept back 94 ps for later growth and
+# padded every branch to make up for it, so the top's registers sat at 916
+# ps of insertion (median, top-route-7) and every path across the tree paid
+# 5% OCV on all of it. At 106 ps the tree is the same balanced tree without
+# the padding: 725 ps at the registers, with the slices' registers still
+# level with them (runs/top-route-8.rst).
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -max_slew 50 -max_skew 25
+    -root_buf BUFx16f_ASAP7_75t_L -max_slew 50 -max_skew 106
 
 # PORT BUDGETS
 set ::clock_tree_built 1

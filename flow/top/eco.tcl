@@ -39,7 +39,12 @@ proc extract {} {
 # of hold at FF whose setup has 100 ps to spare gets a buffer at its pin,
 # for up to three passes. The other cells keep their places, and only the
 # nets that the buffers cut are routed again.
+# Ends launched at an input port get a wider margin: on the tree of
+# top-route-8 sign-off read -0.4 ps of FF hold from rpl_tready, where the
+# flow read over 8 ps, since the port's budget counts from the mean arrival
+# at the port registers, which the two time with different clock figures.
 set hold_margin 8.0
+set port_hold_margin 15.0
 set setup_spare 100.0
 set block [ord::get_db_block]
 set added 0
@@ -47,8 +52,12 @@ set touched {}
 extract
 for {set pass 0} {$pass < 3} {incr pass} {
   set pins {}
-  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $port_hold_margin \
       -group_path_count 100000 -endpoint_path_count 1] {
+    set from_port [expr {[string first / [get_full_name [get_property $path_end startpoint]]] < 0}]
+    if {!$from_port && [get_property $path_end slack] >= $hold_margin} {
+      continue
+    }
     set pin [get_property $path_end endpoint]
     if {[sta::sta_to_db_pin $pin] eq "NULL" || [get_property $pin slack_max] < $setup_spare} {
       continue
