@@ -36,6 +36,12 @@ modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through the two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode bypasses the reset synchronizer, so the pin reaches the reset inputs and the clock-gate enables directly; the tester holds core_rst_n steady for the whole shift and changes it only with the clocks stopped, and the shift constraints bound its wire to one shift period"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_core_config.config_ack", "u_core_config.config_needed", "u_core_config.error_level", "u_core_config.snapshot_ack", "u_csr.config_req", "u_csr.snapshot_req"]
 reason = "four-phase handshakes between the CSR block and the core, and the three sticky error flags, each bit a level that changes once per handshake or event and goes through a two-flop synchronizer"
