@@ -842,10 +842,12 @@ about 150 ps, so the band's taps are due at about 450 ps. The skew of the
 port registers must stay within 30 ps of their mean, the sign-off bound on
 ASAP7.
 
-The stock tree builder balances the slices and the gated groups, but reaches
-every sink through a tree over the whole die of up to 24 levels of BUFx4 to
-BUFx12f cells. Its figures at the tree stage, on placement parasitics
-(estimates):
+The stock tree builder balances the slices and the gated groups. Under a
+skew limit of 25 ps it also kept back 94 ps for what legalizing and routing
+might add, and padded every branch to the latest sink to make up for it;
+the tree builder itself names about 106 ps as a limit that leaves room.
+Its figures at the tree stage, on placement parasitics (estimates; the
+records are in ``runs/top-route-8.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -854,28 +856,33 @@ BUFx12f cells. Its figures at the tree stage, on placement parasitics
      - Slice pins
      - Clock gates
      - Top flops, median (p5 to p95)
-     - Setup, hold buffers
-   * - stock, ``top-route-6``
-     - 564 to 628 ps
+     - Setup before repair
+   * - stock, skew limit 25 ps (``top-route-7``)
+     - 563 to 597 ps
      - 686 to 885 ps
-     - 924 ps (913 to 940)
-     - -30.7 ps, 20,539
-   * - stock with cloned gates, on an earlier placement
-     - the same as the stock tree on that placement
-     - the same
-     - the same
-     - the same
-   * - stock, BUFx8 to BUFx24, 100 um between buffers
-     - 477 to 875 ps over all sinks (the tree builder's report)
-     - not read
-     - not read
-     - -72.4 ps, 21,612
+     - 923 ps (912 to 942)
+     - -97.4 ps, 1.19 ns
+   * - stock, skew limit 106 ps (``top-route-8``)
+     - 415 to 445 ps
+     - 522 to 714 ps
+     - 748 ps (733 to 776)
+     - -78.1 ps, 0.48 ns
+   * - the same with BUFx8 to BUFx16f
+     - 439 to 451 ps
+     - 518 to 703 ps
+     - 748 ps (733 to 776)
+     - -68.8 ps, 0.48 ns
 
-Cloning the gates changed nothing, and stronger cells made the tree neither
-shallower nor faster. The designed trunk of the derivation above, from the
-west pin along the band with taps under each slice column and region trees
-below, has not been built in this pass, so the top runs at about 920 ps of
-insertion, with 5% OCV on all of it. This is open.
+Cloning the gates changed nothing on an earlier placement, and stronger
+cells made the tree neither shallower nor faster. The flow builds the stock
+tree at a skew limit of 106 ps. Routed, its registers sit at 692 to 774 ps
+(median 725) and the slices' pins at 366 to 408 ps, so the slices'
+registers, 269 to 357 ps behind their pins, stay level with the top's. That
+is still about 125 ps over the derivation above. The designed trunk of the
+derivation, from the west pin along the band with taps under each slice
+column and region trees below, has not been built, and the clock gates still
+sit 150 to 250 ps ahead of their registers, which costs the gates' enable
+paths that much. Both are open.
 
 Every crossing between the domains sits behind a synchronizer wrapper:
 

@@ -33,3 +33,15 @@ top-rev-route-1,2026-12-23,4d7e789,rae_top_rev,final,,,-41.01,-1497.57,3.76,1239
 top-route-7a,2026-12-23,127f7d6+work,rae_top,route,,,-103.07,-3215.90,2.10,1047,0,"trial: dense M8/M9 mesh at the floorplan and the back-row wires at twice the M7 width; setup after routed repair -103 ps; stopped, the wider wires dropped"
 top-route-7b,2026-12-23,127f7d6,rae_top,final,,,-47.99,-5397.64,5.07,2075,0,"trial: dense M8/M9 mesh at the floorplan, ECO stage with margins; setup -48.0 ps and TNS 5.4 ns against -17.5 ps and 0.1 ns for top-route-6; the dense mesh moved to after routing"
 top-rev-route-2,2026-12-23,127f7d6,rae_top_rev,final,,,-120.77,-3110.11,2.54,393,0,"trial as top-route-7b in the revised outline; the ECO's second round traded worst slack for total (-73 to -121 ps)"
+top-route-7,2026-12-23,d4b004c,rae_top,final,,,-18.60,-131.66,4.71,1825,0,"top-route-6 carried on through the hold ECO (1765 buffers) and the dense M8/M9 mesh laid after routing; rebuilt the same, figure for figure, by CI on a clean clone at 47bdda6; sign-off SS setup -26.4 ps (266 endpoints, 1.04 ns), TT +121.8 ps, FF hold +2.1 ps, 282 slew pins, IR VDD 1.03% and VSS 1.15%, power pass; estimates"
+top-rev-route-3,2026-12-23,d4b004c,rae_top_rev,final,,,-42.57,-1744.94,4.02,1239,0,"revised outline built whole by make, finishing stage of d4b004c; rebuilt the same by CI at 47bdda6; channels 9.94 and 8.64 um; estimates"
+top-route-8a,2026-12-23,3d8004f+work,rae_top,final,,,-4.34,-4.34,6.49,,0,"trial: the tree with a 106 ps skew limit, from the placement of top-route-7; registers at 725 ps of insertion (median) against 916; 487 hold ECO buffers; sign-off SS setup -10.2 ps on 2 endpoints (19.6 ps in all), FF hold -0.38 ps on rpl_tready; estimates"
+top-rev-route-4a,2026-12-23,3d8004f+work,rae_top_rev,final,,,-50.79,-1015.96,6.66,,0,"trial: the same tree in the revised outline; worst path a batch slot's clock-gate enable, whose gate is clocked 288 ps before the launching register; estimates"
+top-eco-1,2026-12-23,3d8004f+work,rae_top,eco,,,-17.51,,4.51,,0,"trial: repair_design on the extracted routed top of top-route-7 before the hold ECO; 110 buffers and 111 resized cells, 170 cells moved up to 34 um; the flow's slew or load violators fell from 95 to 81 only; dropped"
+slice-signoff-4,2026-12-23,3d8004f+work,rae_slice,signoff,92049,22972,5.51,,3.52,,,"whole run with --record on slice-route-3 as rebuilt in this pass: SIGNOFF PASS, 28 checks; power 155.58 mW; workload 2574 per kcycle; estimates"
+top-route-8,2026-12-23,e712bcf,rae_top,final,,,-4.34,-4.34,6.49,,0,"make final-top from the placement of top-route-7: tree skew limit 106 ps, registers at 725 ps median insertion; 815 hold ECO buffers; SLVT 3.53%; estimates"
+top-rev-route-4,2026-12-23,e712bcf,rae_top_rev,final,,,-50.78,-1018.05,6.66,,0,"make final-top-rev from an empty folder; 1953 hold ECO buffers; SLVT 3.82%; sign-off groups: SS setup -81.7 ps (183 endpoints, 1.61 ns), TT +114.0 ps, FF hold +2.0 ps, 292 slew pins, IR 7.55% and 7.34%, frozen logic 22490 changes; estimates"
+top-signoff-3,2026-12-23,e712bcf+work,rae_top,signoff,,,-10.22,-19.57,4.4,,,"whole run on top-route-8, not ended at hand-in: crossings (shift, fixed by an entry), electrical (312 slew pins), slack (2 endpoints), lvs wells (5298), ir (7.53% and 7.34%) fail; 17 checks pass; drc and clocks not ended; estimates"
+top-route-9a,2026-12-23,e712bcf+work,rae_top,cts,,,-731.16,-558109.08,-112.86,,,"trial: set_signoff_aim -ports 0 in every stage; placement -371 ps; stopped"
+top-route-9b,2026-12-23,e712bcf+work,rae_top,route,,,,,,,2056,"trial: back-row wires routed first, held to 1.1 times their span; detailed routing stuck at 2056 violations; stopped"
+top-route-9c,2026-12-23,e712bcf+work,rae_top,route,,,-69.86,-694.87,1.51,,,"trial: set_opt_config -keep_logic 1 from placement; figures after routed repair; stopped"

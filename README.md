@@ -12,97 +12,141 @@ slice `rae_slice`, with 108 SRAM macros.
 
 ![Routed top level: six slices in two rows, south band with the port logic](doc/images/rae_top_routed.png)
 
-The picture is the routed and filled top of run `top-route-4`; the routed
-slice of `slice-route-2` is in `doc/images/rae_slice_routed.png`. The design
-is **not signed off** as a whole. The slice is: its whole run
-`slice-signoff-3` ends in SIGNOFF PASS with 27 checks passed. The top still
-misses setup on the memory buses of the back-row slices (-266 ps at SS in
-sign-off), slew on long wires, two hold ends by 2.7 ps and the sustained
-workload, and its power and IR checks cannot run on the locked
-configuration. Its whole sign-off run did not end in this pass. Every miss stands in `signoff/pending` with its
-figure. The RTL is ready to freeze at commit d484806 (see the RTL freeze
-section of `doc/plan.rst`).
+The picture is the routed and filled top of run `top-route-8`, drawn by
+`flow/top/picture.tcl` in `make final-top`. The design is **not signed
+off** as a whole. The slice passes its whole sign-off run (`slice-signoff-4`,
+SIGNOFF PASS). The top and its revised outline do not: at the top, slew on
+long wires, setup at SS on two long-wire endpoints, IR drop at the slices' centres, n-well taps, and the sustained workload still miss, each with
+its figure and cause in `signoff/pending`. Release 1.0 has not been cut,
+since its bar is SIGNOFF PASS at every level and outline. The RTL is frozen
+at commit d484806 (see the RTL freeze section of `doc/plan.rst`); the bench
+has grown since, the RTL has not.
 
 ## Targets and results
 
-Layout figures come from the builds of this pass, `slice-route-2` (commit
-6e5ee03) and `top-route-4` (commit 357c87a), with the RTL as at d484806,
-whose last changes are simulation-only. Sign-off figures come from the
-whole runs `slice-signoff-3` and `top-signoff-2`. The SRAMs have
-typical-only views, so every slack, power and IR figure below is an
-estimate. Each run is a row of `runs/runs.csv` with a record in `runs/`.
+Layout figures come from `make` runs at the pinned thread counts (slice 6,
+top 4): the slice `slice-route-3` (its files unchanged since 18b45f4, and
+rebuilt the same by CI on a clean clone at 47bdda6), the top `top-route-8`
+and the revised outline `top-rev-route-4`, both at commit e712bcf. Sign-off
+figures come from the runs named in each row. The SRAMs have typical-only
+views, so every slack, power and IR figure below is an estimate. Each run
+is a row of `runs/runs.csv`, with a record in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, slice | 952 ps | worst +5.5 ps, all 36 slack items pass | `slice-signoff-3` | met |
-| Core clock, setup at SS, top | 952 ps | -266.1 ps, 289 of 49,241 endpoints, 10.95 ns in all, on `u_mem_port2.u_r` to `u_slice2/mem_rdata`; TT -62.7 ps; -102.3 ps in the flow's own timing and -102.0 ps in flat timing with the six slices | `top-signoff-2`, `top-route-4`, flat timing | missed, pending |
-| Hold at FF | 8 ps uncertainty | slice +3.5 ps; top -2.74 ps at 2 scan inputs in the batch table (+0.54 ps in the flow); flat timing -8.2 ps inside the slices | `slice-signoff-3`, `top-signoff-2`, flat timing | top missed, pending |
-| Clock trees | skew and insertion at the port registers | each slice 20.2 ps of skew at its port registers (slow); top port registers 592 to 774 ps, 181.9 ps of skew across the top's own port registers | clock report on `top-route-4` | top skew open |
-| Router violations, wiring faults | none | 0 and 0 at both levels | `slice-route-2`, `top-route-4` | met |
-| DRC, LVS | no class of error beyond a stock block's | slice pass; top not judged in this pass (its M9 landings, 138 markers in `top-signoff-1`, are gone, and every row beside the slices has taps) | `slice-signoff-3`, `top-signoff-1` | top open |
-| Static IR drop, slice | 1% a rail | within 1% on both rails (2 of 2 items pass) | `slice-signoff-3` | met |
-| Static IR drop, top and sum | 2% top, 3% in all | not run by sign-off: the locked configuration gives the SRAMs, which lie only inside the slices, a macro power at the top. The own IR analysis stops on the routed top, since its reader does not match the SPEF's nets inside the CSR module, and fails rather than passes; on the top after its tree, without wire power, it read VDD 3.13% at the top and 3.67% summed with the slice, VSS 2.48% and 2.99% | own analysis on `top-route-4` and on the tree stage of `top-route-2` | open, over the budget on the estimate |
-| Slew and port buffers at the top | 320 ps, a buffer at every port | about 500 pins over 320 ps at SS (505 in the func SS report), worst 1.00 ns on long wires to slice pins; the scan mode net and every port are buffered | `top-signoff-2` | slew missed, pending |
-| SLVT share | at most 25% of cells | slice 0.00%, top 4.53% | `slice-route-2`, `top-route-4` | met |
-| Slice utilization | 62% at floorplan | 70% routed, before fill (cells 30,724 um2) | `slice-route-2` | as planned |
-| Top channels between slices | at most 14 um | 9.94 um vertical, 12.96 um horizontal, no rows inside | metrics | met |
-| Outlines | 1.4:1 | slice die 221.616 x 205.200 um (45,476 um2, core 43,650 um2); top die 751.086 x 536.490 um (402,951 um2, core 748.926 x 534.330 um, 400,174 um2) | `slice-signoff-3`, `top-route-4` | met |
-| Scan chains | about 1,000 flops | slice 40 chains of 884 or 885, top 24 chains of at most 988; shift passes through all 40 slice chains and all 264 chains of the top | scan shift on both final netlists | met |
-| Layout equivalence | proved | both final netlists equal to the RTL (the equivalence checker, scan held off) | `make eq-slice-layout eq-top-layout` | met |
-| Clock crossings | every crossing listed | 8 of 8 items pass | `top-signoff-2` | met |
-| Sustained workload | at least 2,976 updates per 1,000 cycles | 2,574 | bench | missed, pending |
-| Testbench | every run passes | slice 14 of 14 bench items; top 14 of 14; gate-level runs of the top 20 of 20 on the synthesized and routed netlists, from three random starts and all ones, with the corrected checks of d484806 | `slice-signoff-3`, `top-signoff-2` | met |
-| Coverage | 90% of lines and branches | pass at both levels | `slice-signoff-3`, `top-signoff-2` | met |
-| Mutants, slice | 85% of 30, 70% of 20 in control | 28 of 30 (93%), control 17 of 20 (85%) | bench of 5a2a212 | met |
-| Size | planned 330,000 cells, 108 SRAMs | slice 92,049 cells, top about 69,000, 621,000 in all, 108 SRAMs | synthesis | planned size corrected |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup at SS +5.5 ps, hold at FF +3.5 ps, 155.58 mW | `slice-signoff-4` (whole run on `slice-route-3`) | met |
+| Core clock, setup at SS 0.63 V 100 C, top | 952 ps | -10.2 ps on 2 of 49,241 endpoints (19.6 ps in all), both on long wires of the slew class; -26.4 ps on 266 endpoints before the tree change (`top-route-7`); flow -4.3 ps | `top-signoff-3` (whole run on `top-route-8`) | missed, pending |
+| Core clock, setup at TT, top | 952 ps | +135.4 ps | `top-signoff-3` (whole run on `top-route-8`) | met |
+| Hold at FF, top | 8 ps uncertainty | +4.4 ps in both modes | `top-signoff-3` (whole run on `top-route-8`) | met |
+| Clock tree, top | port registers within 30 ps of the mean at each corner; clock slew at TT at most 60 ps | registers at 692 to 774 ps of insertion at SS (median 725, was 916); the sign-off clock check had not ended at hand-in; the own clock report puts the top's port registers at 527.5 to 712.8 ps, 145 ps off their mean, against 30 | `top-signoff-3` (whole run on `top-route-8`), `runs/top-route-8.rst` | open |
+| Slew at the top | 320 ps | 312 pins over at SS, worst 0.81 ns: the back-row slices' outputs at their receivers and the CSR crossing wires, which have no repeater site | `top-signoff-3` (whole run on `top-route-8`) | missed, pending |
+| Port buffers | a buffer at every port that switches | every port buffered | `top-signoff-3` (whole run on `top-route-8`) | met |
+| Router violations, wiring faults | none | 0 and 0 at the slice, the top and the revised top | `slice-route-3`, `top-route-8`, `top-rev-route-4` | met |
+| DRC, LVS | no class of error beyond a stock block's | slice passes both; top LVS: 5,298 n-wells reach no tap; DRC had not ended at hand-in | `slice-signoff-4`, `top-signoff-3` (whole run on `top-route-8`) | missed, pending |
+| Static IR drop, top | 2% a rail | VDD 7.53%, VSS 7.34%, at the slices' centres, once each slice counts with its own run's power (1.03% and 1.15% on the same grid before); the own sum of slice and top reads 1.96% and 2.38% against 3% | `top-signoff-3` (whole run on `top-route-8`) | missed, pending |
+| Power, top | reported | passes; the own analysis reads 937 mW at 10% activity | `top-signoff-3` (whole run on `top-route-8`) | met |
+| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS -81.7 ps on 183 endpoints (1.61 ns), TT +114.0 ps, FF hold +2.0 ps; 292 slew pins; IR 7.55% and 7.34%; the [frozen] logic check finds 22,490 changes, since the flow rebuilds logic in each outline | `top-rev-route-4`, sign-off groups (slack, electrical, power, ir, frozen) | missed, pending |
+| Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-8` | met |
+| SLVT share | at most 25% of cells | slice 0.00%, top 3.53%, revised top 3.82%, block 0.45% | metrics | met |
+| Slice utilization | 62% at floorplan | 69.9% routed, before fill | metrics, `slice-route-3` | as planned |
+| Top channels between slices | base at most 14 um, revised at most 10 um | base 9.94 um vertical and 12.96 um horizontal; revised 9.94 and 8.64 um; no rows inside | metrics, metrics-rev | met |
+| Outlines | die area goals 46,000, 407,000 and 390,700 um2 | slice 221.616 x 205.200 um (45,476 um2); top 751.086 x 536.490 um (402,951 um2); revised top 751.086 x 515.160 um (386,929 um2) | floorplans | met |
+| Revised outline pins | south, east and west pins in place, north pins moved with the edge, nothing in the northern tenth of a side | all 5,863 pins pass; the slice files' checksums agree between the two builds | `make check-pins` on `top-route-8` and `top-rev-route-4` | met |
+| Scan chains | about 1,000 flops | shift passes through all 40 slice chains and all 264 chains of the top (235,208 scan flops, 108 to 988 a chain) | scan shift, `slice-route-3`, `top-route-7` | met |
+| Layout equivalence | proved | slice and top layout netlists equal to the RTL (the equivalence checker, scan held off), on `slice-route-3` and `top-route-7` | `make eq-top-layout eq-slice-layout` | met |
+| Sustained workload | at least 2,976 updates per 1,000 cycles | 2,574; the cycle model puts the miss on the bucket store's one write a cycle, and the proposed fix (2,897 in the model) was not taken into the RTL after review | bench, `doc/design_review.rst` | missed, pending |
+| Mutants, slice | 85% of 30, 70% of 20 in control | 29 of 30 (97%), control 18 of 20 (90%) | `slice-signoff-4` | met |
+| Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 19 of 20 (95%) | CI's function run at 47bdda6 | met |
+| Size | planned 330,000 cells, 108 SRAMs | slice 92,067 cells, top about 70,000, about 622,000 in all, 108 SRAMs | synthesis | planned size misstated |
 
-The surviving slice mutant in the dispatch stage's hold release is not
-equivalent: it makes a batch hang when a drain of the page reaches dispatch
-in the very cycle its hold is released, and the bench's sweep does not hit
-that cycle. A second survivor, in the AW round-robin, is equivalent by the
-interface's ordering rules.
+The remaining mutant survivors change no output in any cycle, or only the
+order or the cycle of transfers that the interface leaves free. The bench
+does not pin those, because the interface does not. Each was argued by
+reasoning from the interface's ordering rules, not proved.
 
-The workload misses line rate because the page table stalls on the bucket
-store's write hold while lane pair reads take both banks, together with uneven
-page hashing across slices. The top's setup misses sit on the memory buses
-of the back-row slices, whose wires cross the front row on M7 with no room
-for a repeater.
+- Slice, AW arbiter (`rae_lane_round_robin.sv` line 42, `after_last[1]` left
+  out of the OR). When lane 1 is the only requester after lane 0, lane 0 is
+  served again. A page is held by one context from hand-off to its last write
+  response, so the lanes' writes are to different pages, and the order of
+  memory requests of different pages is free. W beats follow the AW order.
+  Each context writes at most 32 lines, so lane 1 is served once lane 0
+  pauses.
+- Slice, reply credit (`rae_lane.sv` line 656, constant 1 read as 0). A fetch
+  record waits until the lane's reply queue is empty. It is applied later,
+  in the same order and with the same value. Only the cycle of the reply
+  write changes, and with it at most the completion order of batches, whose
+  replies are matched by tag.
+- Slice, read preference (`rae_lane.sv` line 509, `read_prefer` inverted). Of
+  a lane's two contexts, the one that read last reads again instead of the
+  two alternating. The contexts hold different pages, so only the order of
+  reads of different pages changes, and a context reads at most 32 lines.
+- Top, AR arbiter of slice 1 (`rae_lane_round_robin.sv` line 23, stuck at 0).
+  The arbiter becomes a fixed priority with lane 0 first; the argument for
+  the AW arbiter holds.
+- Top, reply-store arbiter of slice 1 (`rae_rr_arbiter.sv` line 54, `last[1]`
+  inverted). Every write goes to its own batch and reply slot, and a lane
+  releases its page only after its reply writes have landed. Only the cycle
+  of the writes changes.
+- Top, fetch owners of batch slot 6 (`rae_batch_table.sv` line 210, `map_hit`
+  stuck at 1). An allocation of slot 6 that meets another batch's fetch map
+  writes owners, but clears every fetch-valid bit of the slot on the same
+  edge, and the gather reads an owner only for a valid slot. No output
+  changes.
+- Top, reply gather (`rae_reply_gather.sv` line 193, IDLE arm of `pending`
+  not taken). The SEND arm loads `pending` only when a reply flit is
+  accepted, and the gather's reply valid is low in IDLE, so `pending` holds
+  as in the IDLE arm.
 
-The layout of record, `top-route-4`, was built stage by stage: its
-placement ran while the SDC still gave scan_en and scan_mode an input delay,
-its tree stage ran at 4 threads and its detailed routing was bounded in
-seconds. The committed flow bounds routing by iterations, and a rebuild of
-the top from the committed files (`top-route-5`) gives 0 router violations, 0 wiring faults, setup -148.5 ps (TNS 42.56 ns) and hold +1.48 ps in the flow's own timing, worse than the layout of record.
+The top's mutant figures come from the function checks of CI on a clean
+clone at 47bdda6, with the final bench; its four survivors are the four top
+entries above.
+
+What is open, with its best figure and cause, stands in `signoff/pending`:
+at the top, setup at SS on two long-wire endpoints, slew on the wires that
+cross the slice rows, IR drop at the slices' centres, n-well taps, and the
+top's DRC and clock verdicts, which the whole run had not reached at
+hand-in; the revised outline's setup, slew, IR and frozen logic; and the
+sustained workload. The own flat timing of the top with all six slices
+reads -39.7 ps of setup at SS (to the `mem0_rready` port) and -6.3 ps of
+hold in shift mode at SS on two slice-crossing paths; both are open. The
+runs of this pass and the trials that were dropped are in
+`runs/top-route-8.rst`.
 
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-project's own tests, the sign-off command's lock, design, bench, mutant and
-coverage checks at both levels, and the flow at full size through detailed
-routing and fill at each level, with the early sign-off and the floorplan and
-scan check on each placed level, the route check on each finished one, the
-equivalence of each layout netlist with the RTL and a shift through every
-scan chain. The route check fails on router violations, wiring faults,
-negative slack, unconstrained endpoints and unmatched constraints that
-`signoff/pending` does not list.
+project's own tests, then builds the slice at full size through detailed
+routing and fill, with the early sign-off, the floorplan and scan check and
+the route check. The sign-off command's lock, design, bench, mutant and
+coverage checks at both levels then run side by side with the two outlines
+of the top, each built the same way. Last come the equivalence of each
+layout netlist with the RTL, a shift through every scan chain and the pin
+check of the two outlines. The route check fails on router violations,
+wiring faults, negative slack, unconstrained endpoints and unmatched
+constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME took 34 minutes at 47bdda6, to the end of the layout builds, where the revised floorplan check failed (mended in 3d8004f); the run of the final commit is timed in its closing note.
 
 | Target | What it does |
 |---|---|
 | `make ci` | everything CI runs |
-| `make signoff` | both levels from the committed files to GDS and hand-off views, the sign-off command at each level, slice first, then layout equivalence and scan shift |
+| `make signoff` | every level from the committed files to GDS and hand-off views, the sign-off command at the slice, the top and the revised top, then layout equivalence, scan shift, the pin check and the own analysis |
 | `make final-slice`, `make slice-views` | slice synthesis to GDS, and its LEF and Liberty views, one corner a session |
-| `make final-top`, `make top-views` | the same for the top |
-| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make bumps` | copies the bump feed points of the top's grid into `signoff/rae_top.bumps.toml` |
+| `make final-top`, `make top-views` | the same for the top: floorplan, placement, clock tree, routing, the ECO stage and the finishing stage |
+| `make final-top-rev`, `make top-views-rev` | the revised outline, by the same scripts with `TOP_OUTLINE=revised`, in `build/rae_top_rev` |
+| `make check-pins` | the revised outline's pins against the base's, and the slice files' checksums of both builds |
+| `make south-pins` | the south-edge pin table of each outline for the neighbour |
+| `make handoff` | GDS, database, LEF, Liberty at each corner, netlist, SPEF, SDC and the south pin table of each level and outline in `build/handoff` |
+| `make bumps`, `make bumps-rev` | copy each outline's bump feed points into `signoff/*.bumps.toml` |
 | `make bench`, `make xcheck` | the bench in the four-state simulator, and the four-state reset check of the top |
 | `make eq-slice-layout`, `make eq-top-layout` | equivalence of each layout netlist with the RTL |
 | `make scan-shift-slice`, `make scan-shift-top` | a shift through every scan chain of each final netlist |
 | `make metrics`, `make flat-timing`, `make clock-report`, `make ir-drop` | the own analysis below |
-| `make model` | the two protocol models (outside CI, about 90 s) |
+| `make model` | the protocol models (outside CI; needs `rumur`, a Debian package) |
 
-The sign-off command `signoff` must be installed on the build machine; only its
-`SIGNOFF PASS` counts as signed off. The other tools and the step each runs are
-in `tools/README.rst`. Open items stand in `signoff/pending`.
+The layout steps run at the thread counts that `tools/tools.mk` pins for
+each level, so that a rebuild repeats the runs of record. The sign-off
+command `signoff` must be installed on the build machine; only its `SIGNOFF
+PASS` counts as signed off. The other tools and the step each runs are in
+`tools/README.rst`. Open items stand in `signoff/pending`.
 
 ### Own analysis
 
@@ -130,7 +174,7 @@ power of each SRAM, so it is an estimate.
 | `tb/`, `tests/` | the top-level testbench, SRAM and cell models, the project's own tests and cases |
 | `model/` | Python reference model and the Murphi protocol models |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, power grid, scan, placement and global route scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and finishing scripts of both levels |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, slice ports, design review |
 | `runs/` | table of runs and a record of each run that decided something |
