@@ -123,7 +123,7 @@ of the top, each built the same way. Last come the equivalence of each
 layout netlist with the RTL, a shift through every scan chain and the pin
 check of the two outlines. The route check fails on router violations,
 wiring faults, negative slack, unconstrained endpoints and unmatched
-constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME took 34 minutes at 47bdda6, to the end of the layout builds, where the revised floorplan check failed (mended in 3d8004f); the run of the final commit is timed in its closing note.
+constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME passed in 28 minutes (1,698 s) at commit 549f138, and rebuilt `top-route-8` and `top-rev-route-4` figure for figure.
 
 | Target | What it does |
 |---|---|
