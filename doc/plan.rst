@@ -717,6 +717,11 @@ from the same floorplan rules (see Revised outline).
   between the two bands. Without them those wires ran 430 to 470 um with no
   repeater site, and the slices' own output drivers drove the 220 um runs to
   receivers in the band (312 pins over the slew limit in ``top-signoff-3``).
+  Each receiver's run over the front row ends at a landing buffer in the
+  band's top rows under the same pin, and the layout tools may neither buffer
+  nor resize the run: left to repair, routed repair strung about ten small
+  buffers along it, and ``u_slice2``'s memory requests missed setup by 71 ps
+  at sign-off (``top-route-10``).
 
 The rows set the height: 83.97 + 2 x 205.20 + 13.77 + 28.35 = 536.49 um, in
 whole rows. At 1.4:1 the width is 751.09 um. The three columns and their two
@@ -888,9 +893,38 @@ tree at a skew limit of 106 ps. Routed, its registers sit at 692 to 774 ps
 registers, 269 to 357 ps behind their pins, stay level with the top's. That
 is still about 125 ps over the derivation above. The designed trunk of the
 derivation, from the west pin along the band with taps under each slice
-column and region trees below, has not been built, and the clock gates still
-sit 150 to 250 ps ahead of their registers, which costs the gates' enable
-paths that much. Both are open.
+column and region trees below, has not been built.
+
+Clock gates and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate sits ahead of its own subtree, so the tree clocks it earlier than the
+registers that launch its enable, by the depth of that subtree. Each batch
+slot's 155 registers span about 450 um of the band, because every staging
+queue reads them, and their gate sat four buffer levels deep, about 290 ps
+before the receive slice's registers that launch its enable through about
+620 ps of match logic (``top-route-10``: -29.5 ps in the flow). Two steps of
+the flow address that class, each judged after the tree and after routing
+(records in ``runs/top-route-16.rst``):
+
+- At placement, a gate whose registers spread over more than 200 um is split
+  into copies, one for each stretch of about 150 um, each with the same
+  clock, enable and test enable and placed at the middle of its registers.
+  The registers see the same gated clock cycle for cycle. Nineteen gates
+  (the 16 batch slots, the reply gather's context and the unpack's send and
+  check gates) get 47 copies. The copies' subtrees are two levels deep, and
+  the copies are clocked about 140 ps later than the whole gates were.
+- After the tree, a gate whose enable still misses the placement estimate by
+  less than 20 ps of slack takes its clock through up to four BUFx2 delay
+  buffers, one at a time, as long as the paths out of its registers keep 150
+  ps (they keep 340 ps or more on the batch slots). The paths into those
+  registers gain the same, and hold is repaired after this step. Gates with
+  a register at a port keep their clock, since the port budgets count from
+  the mean arrival at the port registers.
+
+A stronger gate (ICGx4 for ICGx1) on each split group was tried and
+dropped: the tree came out different in both outlines, and the routed
+setup was worse (-32.0 ps against -24.9 ps in the base).
 
 Every crossing between the domains sits behind a synchronizer wrapper:
 
@@ -1111,13 +1145,11 @@ the core grid's M7 straps crossing the slices at 21.6 um, the centre line lay
 up to 12 um from the nearest M7 strap along a 0.288 um M6 strap, and the
 check read 7.53% on VDD and 7.34% on VSS at the slices' centres on
 ``top-route-8``, though the cells of the top stay within 1.5%. A slice grid
-now lays the top's M7 and M8 over each slice against its pins:
-
-- an M7 pair straddles the centre line, each strap 0.34 um from it, and the
-  other M7 straps keep the 21.6 um pitch from that pair;
-- in the dense mesh, M8 straps of 1.7 um at 5.4 um run 0.31 um above each
-  pair of slice straps, so that the run on M7 from a slice strap to M8 is
-  short on both rails.
+now lays the top's M7 over each slice against its pins: an M7 pair
+straddles the centre line, each strap 0.34 um from it, and the other M7
+straps keep the 21.6 um pitch from that pair. The core's M8, 2 um at a 6 um
+pitch, runs over the slices too. M8 laid over the slice straps instead was
+tried and dropped (see the table).
 
 We judged the grid on the routed database of ``top-route-8``, laid again by
 the grid generator, with the slices drawing 155.6 mW each and the kit's
@@ -1139,20 +1171,31 @@ tool's newer one. These are estimates.
    * - The pair, and core M8 at 6 um
      - 2.52%
      -
-   * - The pair, and M8 over the slice straps (as built)
+   * - The pair, and M8 over the slice straps
      - 2.49%
      - 2.67%
-   * - As built, and core M8 at 6 um
+   * - The same, and core M8 at 6 um
      - 2.49%
      - 2.68%
 
 The newer solver spreads a slice's current along its straps and reads 1.73%
-on VDD for the core grid and 1.04% on VDD and 0.87% on VSS as built. What is
+on VDD for the core grid and 1.04% on VDD and 0.87% on VSS with the pair and
+the core M8 at 6 um. What is
 left in sign-off's solver lies in M8, which has to carry each slice's whole
 current sideways to the nearest bump column of its rail: 13 to 25 um for the
 outer slices on VDD and the middle ones on VSS. M8 cannot be denser (2 um at
 most, 1 um apart), and the grid generator leaves out M9 straps closer than
 6 um, so a fourth strap under each bump could not be laid.
+
+The whole grid, the dense M8 and M9 included, is laid at the floorplan, so
+that routing sees every strap and via. It used to be laid after routing over
+a coarser mesh of the same rails, M5 to M7 straps and slice grids. The dense
+M8 then drew the ends of the M7 straps out by up to 2 um to reach it, at the
+slices' edges, where signal wires already ran: 342 markers in the revised
+outline, and routing the 321 nets again left two M7 shorts there
+(``top-rev-route-7``). Laid at the floorplan, both outlines route with no
+violation (``top-route-13``, ``top-rev-route-8``) and the same grid gives the
+same IR figures.
 
 Scan and test
 -------------

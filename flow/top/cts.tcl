@@ -37,6 +37,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1
 
+# CLOCK-GATE SKEW
+# Gates whose enables miss by the placement estimate take their clock later,
+# where the paths out of their registers keep 150 ps.
+source flow/top/gate_skew.tcl
+delay_gate_clocks BUFx2_ASAP7_75t_L 20.0 150.0 4
+
 # SETUP AND HOLD
 # As in the slice, hold is repaired with scan_en free too.
 # Cell moves are off: repair otherwise moves buffers of the back row's wires

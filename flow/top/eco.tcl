@@ -33,6 +33,66 @@ proc extract {} {
   read_spef $out_dir/eco.spef
 }
 
+# SETUP ECO
+# The last setup misses of the routed top lie on long runs in the band that
+# routed repair drove with BUFx2 and BUFx3 cells, up to 150 ps of slew a
+# stage (u_slice1's gather data, -6.2 ps in top-route-15). On each path
+# still under the margin at SS, every buffer weaker than BUFx6f takes
+# BUFx6f, and every other cell its SLVT twin, which keeps its footprint.
+# Only the resized buffers move, and only their nets are routed again.
+set setup_margin 5.0
+set strong_buffer BUFx6f_ASAP7_75t_SL
+set db [ord::get_db]
+set block [ord::get_db_block]
+set touched {}
+set resized {}
+extract
+for {set pass 0} {$pass < 2} {incr pass} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [string match *DFF* $master] || [string match SDF* $master]} {
+        continue
+      }
+      if {[regexp {^BUFx(2|3|4)_ASAP7_75t_(R|L|SL)$} $master]} {
+        set target $strong_buffer
+      } elseif {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> function]} {
+        set target ${function}_ASAP7_75t_SL
+      } else {
+        continue
+      }
+      set new_master [$db findMaster $target]
+      if {$new_master eq "NULL"} {
+        continue
+      }
+      if {[[$inst getMaster] getWidth] != [$new_master getWidth]} {
+        dict set resized [$inst getName] 1
+        foreach inst_iterm [$inst getITerms] {
+          set net [$inst_iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] 1
+          }
+        }
+      }
+      $inst swapMaster $new_master
+      incr changed
+    }
+  }
+  puts "setup ECO pass $pass: $changed cells swapped"
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "setup ECO: [dict size $resized] buffers resized"
+
 # HOLD ECO
 # Sign-off read FF hold 5 ps below the flow on top-route-6 (-1.3 against
 # +3.9 ps), at scan inputs and at two AHB inputs. Every endpoint under 8 ps
@@ -46,9 +106,7 @@ proc extract {} {
 set hold_margin 8.0
 set port_hold_margin 15.0
 set setup_spare 100.0
-set block [ord::get_db_block]
 set added 0
-set touched {}
 extract
 for {set pass 0} {$pass < 3} {incr pass} {
   set pins {}
@@ -88,10 +146,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
 puts "hold ECO: $added buffers"
 
 # LEGALIZE AND ROUTE
-if {$added} {
+if {$added || [dict size $resized]} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold* [$inst getName]]
+        && ![dict exists $resized [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

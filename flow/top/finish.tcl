@@ -20,54 +20,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
-# FINAL GRID
-# The dense M8/M9 mesh replaces the floorplan's coarse one. Both lay the same
-# rails and M5 to M7 straps, and no signal runs above M7, so the routing
-# stays as it is.
-set block [ord::get_db_block]
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  foreach bterm [[$block findNet $net_name] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-  }
-}
-set ::top_mesh dense
-source flow/top/pdn.tcl
-
-# The dense mesh's vias can meet signal wires that were routed beside the
-# coarse one: two M7 shorts with VSS in the revised outline's north band
-# (top-rev-route-3). The signal nets of any short are routed again, and so
-# are those of any short that the new routes make, for up to three passes: in
-# the revised outline 311 nets went again and left four shorts between the
-# back-row pin wires over the front row (top-rev-route-6).
-set rerouted 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  detailed_route -check_only -output_drc $out_dir/grid_drc.rpt
-  set report [open $out_dir/grid_drc.rpt]
-  set grid_shorts [lsort -unique [lmap {match name} [regexp -all -inline {net:([^ \n]+)} [read $report]] {
-    expr {$name in {VDD VSS} ? [continue] : $name}
-  }]]
-  close $report
-  if {![llength $grid_shorts]} {
-    break
-  }
-  global_route -start_incremental
-  foreach name $grid_shorts {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $out_dir/grid_drc.rpt -verbose 1 -droute_end_iter 24
-  incr rerouted [llength $grid_shorts]
-}
-puts "grid: $rerouted nets routed again in $pass passes"
-
 # FILL
 # Fillers and decaps come in each Vt, so that every gap takes the implant of
 # its neighbours.

@@ -7,32 +7,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5/M6 straps serve the bands and channels. The slices block
 # M1 to M6, so the slices' own grid below lands M7 straps on their M6 pins,
-# and the M8/M9 mesh carries the current from the bumps. The floorplan lays a
-# coarse mesh, and the finishing stage lays the dense one after routing: M8
-# of 2 um at a 6 um pitch, as dense as its width and spacing rules allow, and
-# three M9 straps of each rail under each bump's 16 um pad. Laid at the
-# floorplan, the dense mesh left the routed top at -48 ps and 5.4 ns TNS
-# against -17.5 ps and 0.1 ns (top-route-7a), though no signal runs above
-# M7. At a 4 um pitch pdngen left out every second M9 strap, so they stand
-# 6 um apart.
-set mesh [expr {[info exists ::top_mesh] ? $::top_mesh : "coarse"}]
+# and the M8/M9 mesh carries the current from the bumps: M8 of 2 um at a
+# 6 um pitch, as dense as its width and spacing rules allow, and three M9
+# straps of each rail under each bump's 16 um pad. At a 4 um pitch pdngen
+# left out every second M9 strap, so they stand 6 um apart. The whole grid
+# is laid at the floorplan. Laid after routing over a coarser mesh, as
+# before, its M8 straps drew the ends of the M7 straps out by up to 2 um
+# to reach them, at the slices' edges, where signal wires already ran: 342
+# markers, and routing the 321 nets again left two M7 shorts in the revised
+# outline (top-rev-route-7).
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 2.0
-if {$mesh eq "dense"} {
-  set straps_per_bump 3
-  add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.5
-  foreach offset {17.92 23.92 29.92} {
-    add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset -starts_with POWER \
-      -extend_to_boundary
-  }
-} else {
-  set straps_per_bump 1
-  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 25.0 -offset 5.0
-  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 23.12 -starts_with POWER \
+set straps_per_bump 3
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.5
+foreach offset {17.92 23.92 29.92} {
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset -starts_with POWER \
     -extend_to_boundary
 }
 add_pdn_connect -grid top -layers {M1 M2}

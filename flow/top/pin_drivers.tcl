@@ -7,12 +7,15 @@
 # their pin. Outputs get a strong receiver in the horizontal channel's rows,
 # just under their pin, which then drives the run over the front row: from
 # the band, the slice's own output driver had to drive that run, and 130
-# receivers saw more than 320 ps of slew (top-signoff-3). Where the channel
-# holds no rows, a small receiver stands in the band's top rows instead.
-# Both buffers stay where they are put, at their size, and so does the wire
-# to the pin.
+# receivers saw more than 320 ps of slew (top-signoff-3). That run ends at a
+# landing buffer in the band's top rows under the pin, so that repair never
+# buffers it: left to repair, routed repair strung about ten small buffers
+# along it and lost 60 ps on u_slice2's memory requests (top-route-10).
+# Where the channel holds no rows, a small receiver stands in the band's top
+# rows instead, and needs no landing. Every such buffer stays where it is
+# put, at its size, and so does each wire between them and the pin.
 
-proc back_row_pin_drivers {driver_cell receiver_cell band_receiver_cell {reach_um 2.0} {row_count 12}} {
+proc back_row_pin_drivers {driver_cell receiver_cell band_receiver_cell landing_cell {reach_um 2.0} {row_count 12}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set band_top [[$block getCoreArea] yMax]
@@ -60,7 +63,8 @@ proc back_row_pin_drivers {driver_cell receiver_cell band_receiver_cell {reach_u
   }
   set band_rows [lsort -integer -decreasing -index 0 $band_rows]
   set channel_rows [lsort -integer -decreasing -index 0 $channel_rows]
-  if {![llength $channel_rows]} {
+  set landing [expr {[llength $channel_rows] > 0}]
+  if {!$landing} {
     set channel_rows $band_rows
     set receiver_cell $band_receiver_cell
   }
@@ -111,18 +115,16 @@ proc back_row_pin_drivers {driver_cell receiver_cell band_receiver_cell {reach_u
   }
 
   # Placement
+  # Each buffer takes the nearest free site to its pin's x in the first rows
+  # of its list that span the pin, nearest row first.
   set reach [ord::microns_to_dbu $reach_um]
-  set counts [dict create driver 0 receiver 0]
+  set counts [dict create driver 0 receiver 0 landing 0]
   set worst 0
-  foreach request [lsort -integer -index 0 $requests] {
-    lassign $request center iterm kind
-    set cell [expr {$kind eq "driver" ? $driver_cell : $receiver_cell}]
-    set master [$db findMaster $cell]
-    set width [$master getWidth]
+  proc free_site {cell center candidates limit} {
+    upvar db db reach reach site_width site_width taken taken next_free next_free
+    set width [[$db findMaster $cell] getWidth]
     set best {}
     set tried 0
-    set candidates [expr {$kind eq "driver" ? $band_rows : $channel_rows}]
-    set limit [expr {$kind eq "driver" || $channel_rows eq $band_rows ? $row_count : [llength $channel_rows]}]
     foreach row $candidates {
       lassign $row y low high
       if {$low > $center - $reach || $high < $center + $reach} {
@@ -155,15 +157,40 @@ proc back_row_pin_drivers {driver_cell receiver_cell band_receiver_cell {reach_u
         break
       }
     }
+    if {$best ne ""} {
+      lassign $best offset x row
+      dict set next_free [lindex $row 4] [expr {$x + $width}]
+    }
+    return $best
+  }
+  proc fix_buffer {made cell row x y {touch 0}} {
+    upvar block block
+    set buffer [$block findInst [get_full_name $made]]
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $cell} {
+      error "buffer $made of $cell not found"
+    }
+    $buffer setOrient [lindex $row 3]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    if {!$touch} {
+      $buffer setDoNotTouch 1
+    }
+    return $buffer
+  }
+
+  foreach request [lsort -integer -index 0 $requests] {
+    lassign $request center iterm kind
+    set cell [expr {$kind eq "driver" ? $driver_cell : $receiver_cell}]
+    set candidates [expr {$kind eq "driver" ? $band_rows : $channel_rows}]
+    set limit [expr {$kind eq "driver" || !$landing ? $row_count : [llength $channel_rows]}]
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set best [free_site $cell $center $candidates $limit]
     if {$best eq ""} {
-      error "no row room for the buffer of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      error "no row room for the buffer of $pin_name"
     }
     lassign $best offset x row
     lassign $row y
     set worst [expr {max($worst, $offset)}]
-    dict set next_free [lindex $row 4] [expr {$x + $width}]
-
-    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     dict incr counts $kind
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     if {$kind eq "driver"} {
@@ -173,17 +200,33 @@ proc back_row_pin_drivers {driver_cell receiver_cell band_receiver_cell {reach_u
       set made [insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -location $location \
         -buffer_name pin_$kind -net_name pin_${kind}_net]
     }
-    set buffer [$block findInst [get_full_name $made]]
-    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $cell} {
-      error "buffer for $pin_name not found"
-    }
-    $buffer setOrient [lindex $row 3]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus FIRM
-    $buffer setDoNotTouch 1
+    set buffer [fix_buffer $made $cell $row $x $y [expr {$kind eq "receiver" && $landing}]]
     [$iterm getNet] setDoNotTouch 1
+
+    # The landing of a channel receiver's run, in the band's top rows.
+    if {$kind eq "receiver" && $landing} {
+      set run [[$buffer findITerm Y] getNet]
+      set best [free_site $landing_cell $center $band_rows [expr {2 * $row_count}]]
+      if {$best eq ""} {
+        error "no row room for the landing of $pin_name"
+      }
+      lassign $best offset x row
+      lassign $row y
+      set worst [expr {max($worst, $offset)}]
+      dict incr counts landing
+      set made [insert_buffer -buffer_cell $landing_cell -net [$run getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name pin_landing -net_name pin_landing_net]
+      set landed [fix_buffer $made $landing_cell $row $x $y]
+      set run [[$buffer findITerm Y] getNet]
+      if {[[$landed findITerm A] getNet] ne $run} {
+        error "the landing of $pin_name is not on its receiver's run"
+      }
+      $run setDoNotTouch 1
+      $buffer setDoNotTouch 1
+    }
   }
-  puts [format "back-row pins: %d drivers (%s), %d receivers (%s), at most %.2f um from their pin" \
+  puts [format "back-row pins: %d drivers (%s), %d receivers (%s), %d landings (%s), at most %.2f um from their pin" \
     [dict get $counts driver] $driver_cell [dict get $counts receiver] $receiver_cell \
-    [ord::dbu_to_microns $worst]]
+    [dict get $counts landing] $landing_cell [ord::dbu_to_microns $worst]]
 }
