@@ -100,14 +100,14 @@ $(TOP_DIR)/floorplan.odb: build/rae_top/synth/rae_top.v $(SLICE_LEF) constraints
 	mkdir -p $(@D)
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/floorplan.log flow/top/floorplan.tcl > /dev/null
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/top/pin_drivers.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/top/pin_drivers.tcl flow/top/gate_split.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
 		flow/common/vt.tcl constraints/rae_top.sdc
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/place.log flow/top/place.tcl > /dev/null
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/placed.odb flow/top/groute.tcl
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/groute.log flow/top/groute.tcl > /dev/null
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb $(SLICE_FAST_LIB) flow/top/cts.tcl flow/common/corners.tcl constraints/rae_top.sdc
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb $(SLICE_FAST_LIB) flow/top/cts.tcl flow/top/gate_skew.tcl flow/common/corners.tcl constraints/rae_top.sdc
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/cts.log flow/top/cts.tcl > /dev/null
 
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/cts.odb flow/top/route.tcl flow/common/corners.tcl constraints/rae_top.sdc
@@ -116,7 +116,7 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/cts.odb flow/top/route.tcl flow/common/corners
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.odb flow/top/eco.tcl flow/common/corners.tcl constraints/rae_top.sdc
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/eco.log flow/top/eco.tcl > /dev/null
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/top/finish.tcl flow/top/pdn.tcl flow/common/corners.tcl flow/common/vt.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/top/finish.tcl flow/common/corners.tcl flow/common/vt.tcl
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/finish.log flow/top/finish.tcl > /dev/null
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/route_check.txt: $(TOP_DIR)/final.odb
