@@ -903,28 +903,29 @@ registers that launch its enable, by the depth of that subtree. Each batch
 slot's 155 registers span about 450 um of the band, because every staging
 queue reads them, and their gate sat four buffer levels deep, about 290 ps
 before the receive slice's registers that launch its enable through about
-620 ps of match logic (``top-route-10``: -29.5 ps in the flow). Two steps of
-the flow address that class, each judged after the tree and after routing
-(records in ``runs/top-route-16.rst``):
+620 ps of match logic (``top-route-10``: -29.5 ps in the flow). The paths
+out of the slots' registers keep 480 ps or more. After the tree, a gate
+whose enable still has less than 20 ps of slack on the placement estimate
+therefore takes its clock through up to four BUFx2 delay buffers, one at a
+time, as long as the paths out of its registers keep 150 ps. The paths into
+those registers gain the same, and hold is repaired after this step. Gates
+with a register at a port keep their clock, since the port budgets count
+from the mean arrival at the port registers. In the base outline 21 gates
+take 53 buffers; records in ``runs/top-route-17.rst``.
 
-- At placement, a gate whose registers spread over more than 200 um is split
-  into copies, one for each stretch of about 150 um, each with the same
-  clock, enable and test enable and placed at the middle of its registers.
-  The registers see the same gated clock cycle for cycle. Nineteen gates
-  (the 16 batch slots, the reply gather's context and the unpack's send and
-  check gates) get 47 copies. The copies' subtrees are two levels deep, and
-  the copies are clocked about 140 ps later than the whole gates were.
-- After the tree, a gate whose enable still misses the placement estimate by
-  less than 20 ps of slack takes its clock through up to four BUFx2 delay
-  buffers, one at a time, as long as the paths out of its registers keep 150
-  ps (they keep 340 ps or more on the batch slots). The paths into those
-  registers gain the same, and hold is repaired after this step. Gates with
-  a register at a port keep their clock, since the port budgets count from
-  the mean arrival at the port registers.
+Two other steps were tried on the same class and dropped:
 
-A stronger gate (ICGx4 for ICGx1) on each split group was tried and
-dropped: the tree came out different in both outlines, and the routed
-setup was worse (-32.0 ps against -24.9 ps in the base).
+- Splitting each gate whose registers spread over more than 200 um into
+  copies, one for each stretch of about 150 um, with the same clock, enable
+  and test enable. The copies were clocked about 140 ps later than the whole
+  gates, and the flow's setup went from -30.3 ps to -24.9 ps (``top-route-13``).
+  The equivalence check of the layout netlist with the RTL then ended with no
+  answer: 2,185 registers found no partner, with the project's options, with
+  copied clock gates allowed, with library clock gates read as enables, and
+  with the resets named.
+- A stronger gate (ICGx4 for ICGx1) on each split group: the tree came out
+  different in both outlines, and the routed setup was worse (-32.0 ps
+  against -24.9 ps in the base, ``top-route-14``).
 
 Every crossing between the domains sits behind a synchronizer wrapper:
 

@@ -1,17 +1,17 @@
 # CLOCK-GATE SKEW
 # The enables of the batch slots' clock gates come from the receive slice's
-# registers through about 620 ps of match logic, and each gate sits ahead of
-# its own subtree, so it sees the clock well before the registers that launch
-# its enable. Even split into stretches, the farthest copies missed setup by
-# up to 25 ps (top-route-13), while the paths out of their registers had 340
-# ps or more in hand. Such a gate takes its clock through delay buffers, one
-# at a time, until its enable meets the target or the paths out of its
-# registers would keep less than the reserve. The paths into its registers
-# gain the same, and their hold is repaired after this step like any other.
-# A gate with a register that reads an input or drives an output keeps its
-# clock: the port budgets count from the mean arrival at the port registers,
-# and delayed, the memory ports' register slices missed hold by 94 ps
-# (top-route-15, stopped).
+# registers through about 620 ps of match logic. Each gate sits ahead of its
+# own subtree, and a slot's 155 registers span about 450 um of the band, so
+# the tree clocked the gates about 290 ps before the registers that launch
+# their enables, and the enables missed setup by up to 30 ps (top-route-10),
+# while the paths out of the slots' registers had 480 ps or more in hand.
+# Such a gate takes its clock through delay buffers, one at a time, until its
+# enable meets the target or the paths out of its registers would keep less
+# than the reserve. The paths into its registers gain the same, and their
+# hold is repaired after this step like any other. A gate with a register
+# that reads an input or drives an output keeps its clock: the port budgets
+# count from the mean arrival at the port registers, and delayed, the memory
+# ports' register slices missed hold by 94 ps (top-route-15, stopped).
 
 proc gated_registers {net} {
   set found {}

@@ -217,12 +217,6 @@ scan_stitch {{core_clk 240 23} {fabric_clk 263 1}}
 source $top_dir/pin_drivers.tcl
 back_row_pin_drivers BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
-# CLOCK-GATE SPLIT
-# Gates whose registers spread over more than 200 um of the band get a copy
-# for each stretch of about 150 um.
-source $top_dir/gate_split.tcl
-split_clock_gates 200.0 150.0
-
 # REPAIR AND LEGALIZE
 # Every port gets a buffer of its own. The test controls are held by case
 # analysis, which port buffering and repair pass over, so they are freed
