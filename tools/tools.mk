@@ -100,7 +100,7 @@ $(TOP_DIR)/floorplan.odb: build/rae_top/synth/rae_top.v $(SLICE_LEF) constraints
 	mkdir -p $(@D)
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/floorplan.log flow/top/floorplan.tcl > /dev/null
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/top/pin_drivers.tcl flow/top/gate_split.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/top/pin_drivers.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
 		flow/common/vt.tcl constraints/rae_top.sdc
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/place.log flow/top/place.tcl > /dev/null
 
