@@ -55,3 +55,19 @@ top-rev-route-5,2026-12-23,00967a7+work,rae_top_rev,route,,,,,,81161,,"trial: re
 top-rev-route-6,2026-12-23,00967a7+work,rae_top_rev,final,,,-32.75,-326.71,,,4,"receivers in the band (no channel rows in this outline); the dense mesh's vias met 311 signal nets and one pass of routing them again left four M7 shorts between back-row pin wires; dropped"
 top-rev-route-7,2026-12-23,24720b0,rae_top_rev,final,118850,,-32.74,-326.43,6.47,,2,"make final-top-rev: three passes of routing the grid's shorted nets again leave two M7 shorts between back-row pin wires (pending); SLVT 2.93%; estimates"
 top-rev-signoff-2,2026-12-23,24720b0,rae_top_rev,signoff,,,-24.17,-555,4.4,,2,"groups on top-rev-route-7 (all but design, bench, coverage, mutants, drc and the timing audit's checks): 14 pass incl. levels; routing and lvs fail on the 2 router shorts; slack (SS setup, 96 endpoints), electrical (313/282/270 slew pins), ir (2.47%, 2.56%), frozen (22500 changes) open; power 976.84 mW; estimates"
+top-signoff-4b,2026-12-23,00967a7,rae_top,signoff,,,,,,,0,"drc alone on top-route-10, rebuilt by make at 48af5bd: 821 of 4104 windows, 6764 s, no marker beyond the stock rules (682455 stock markers); the M9.W.5 pending row named stale"
+top-route-11,2026-12-23,48af5bd+work,rae_top,final,,,-35.10,-336.76,6.68,,0,"trial: landing buffers at the end of each channel receiver's run; u_slice2's memory requests leave the worst paths, the batch slots' clock-gate enables lead (-42.8 ps after the tree)"
+top-route-13,2026-12-23,48af5bd+work,rae_top,final,,,-24.91,-238.65,7.99,,0,"trial: and clock gates split by 150 um stretch, whole grid at the floorplan; -20.8 ps after the tree; the layout equivalence job on its netlist ends with no answer (2185 registers without partner)"
+top-route-14,2026-12-23,48af5bd+work,rae_top,final,,,-32.03,-921.51,5.79,,0,"trial: and ICGx4 for split gates; dropped"
+top-route-15,2026-12-23,f5116e8,rae_top,final,,,-6.17,-10.50,7.97,,0,"trial: top-route-13 and the clock-gate skew after the tree (a first build that also delayed port registers' gates missed hold by 94 ps after the tree and was stopped)"
+top-route-16,2026-12-23,f5116e8,rae_top,final,,,-1.38,-1.67,7.99,,0,"trial: and the setup ECO (margin 5 ps)"
+top-route-17,2026-12-23,036bc61,rae_top,final,124763,291463,0.00,0.00,4.00,,0,"make: landing buffers, gate skew (21 gates, 53 buffers) without the split, grid at the floorplan, setup ECO at 5 ps; worst setup +7.08 ps; 2040 hold ECO buffers; SLVT 2.89%; layout netlist equivalent to the RTL; estimates"
+top-rev-route-8,2026-12-23,48af5bd+work,rae_top_rev,final,,,-18.84,-207.38,4.60,,0,"trial: split clock gates, whole grid at the floorplan: the two M7 shorts are gone"
+top-rev-route-9,2026-12-23,48af5bd+work,rae_top_rev,final,,,-22.22,-171.82,8.02,,0,"trial: and ICGx4 for split gates; dropped"
+top-rev-route-10,2026-12-23,f5116e8,rae_top_rev,final,,,-2.34,-2.34,4.60,,0,"trial: top-rev-route-8 and the clock-gate skew"
+top-rev-route-11,2026-12-23,f5116e8,rae_top_rev,final,,,-2.34,-2.34,4.60,,0,"trial: and the setup ECO (margin 5 ps; nothing to swap)"
+top-rev-route-12,2026-12-23,036bc61,rae_top_rev,final,115892,290469,-0.42,-0.42,6.99,,0,"make: gate skew (16 gates, 26 buffers) without the split, grid at the floorplan, setup ECO at 5 ps; SLVT 4.28%; estimates"
+top-signoff-5,2026-12-23,036bc61,rae_top,signoff,,,-7.84,-14.73,,,,"groups on top-route-17 (size, structure, macros, electrical, parasitics, slack, corners, routing, levels, goals): setup at SS -7.8 ps on 3 endpoints (an input port path behind two hold buffers); hold met; slew 237/215/208 pins (140 landing inputs whose runs the router took round the front row, 88 back-row slice inputs); estimates"
+top-rev-signoff-3,2026-12-23,036bc61,rae_top_rev,signoff,,,-1.93,-1.93,,,,"groups on top-rev-route-12 (as top-signoff-5): setup at SS -1.9 ps on 1 endpoint (u_slice0's gather data behind four BUFx2 from the band receiver); hold met; slew 269/241/236 pins (120 band receivers, 88 back-row slice inputs, 38 in the CSR block); estimates"
+top-route-18,2026-12-23,036bc61+work,rae_top,final,,,0.00,0.00,3.92,,0,"trial: setup ECO margin 15 ps; its sign-off run stopped for lack of memory; dropped"
+top-rev-route-13,2026-12-23,036bc61+work,rae_top_rev,final,,,-4.95,-4.95,6.97,,0,"trial: setup ECO margin 15 ps; sign-off setup at SS -2.3 ps on the same endpoint as top-rev-route-12; dropped"
