@@ -12,12 +12,14 @@ slice `rae_slice`, with 108 SRAM macros.
 
 ![Routed top level: six slices in two rows, south band with the port logic](doc/images/rae_top_routed.png)
 
-The picture is the routed and filled top of run `top-route-10`, drawn by
+The picture is the routed and filled top of run `top-route-17`, drawn by
 `flow/top/picture.tcl` in `make final-top`. The design is **not signed
 off** as a whole. The slice passes its whole sign-off run (`slice-signoff-4`,
 SIGNOFF PASS). The top and its revised outline do not: at the top, slew on
-long wires, setup at SS on the back-row memory requests of one slice, IR drop at the slices' centres (a modelling limit of the sign-off command, see below), and the sustained workload still miss, each with
-its figure and cause in `signoff/pending`. Release 1.0 has not been cut,
+the long wires between the back row and the band, setup at SS by a few
+picoseconds on one or three endpoints, IR drop at the slices' centres (a
+modelling limit of the sign-off command, see below), and the sustained
+workload still miss, each with its figure and cause in `signoff/pending`. Release 1.0 has not been cut,
 since its bar is SIGNOFF PASS at every level and outline. The RTL is frozen
 at commit d484806 (see the RTL freeze section of `doc/plan.rst`); the bench
 has grown since, the RTL has not.
@@ -26,9 +28,9 @@ has grown since, the RTL has not.
 
 Layout figures come from `make` runs at the pinned thread counts (slice 6,
 top 4): the slice `slice-route-3` (its files unchanged since 18b45f4, and
-rebuilt the same by CI on a clean clone at 47bdda6), the top `top-route-10`
-at commit 00967a7 and the revised outline `top-rev-route-7` at commit
-24720b0, both rebuilt the same by CI on a clean clone at d263428. Sign-off
+rebuilt the same by CI on a clean clone at 47bdda6), the top `top-route-17`
+and the revised outline `top-rev-route-12`, both at commit 036bc61 (records
+in `runs/top-route-17.rst`). Sign-off
 figures come from the runs named in each row. The SRAMs have typical-only
 views, so every slack, power and IR figure below is an estimate. Each run
 is a row of `runs/runs.csv`, with a record in `runs/`.
@@ -36,25 +38,25 @@ is a row of `runs/runs.csv`, with a record in `runs/`.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup at SS +5.5 ps, hold at FF +3.5 ps, 155.58 mW | `slice-signoff-4` (whole run on `slice-route-3`) | met |
-| Core clock, setup at SS 0.63 V 100 C, top | 952 ps | -71.0 ps on 44 of 49,241 endpoints (1.016 ns in all), nearly all `u_slice2`'s memory requests behind strings of repair buffers; -10.2 ps on 2 endpoints in `top-signoff-3` (`top-route-8`), before the channel receivers; flow -30.3 ps | `top-signoff-4` (groups on `top-route-10`) | missed, pending |
-| Core clock, setup at TT, top | 952 ps | met | `top-signoff-4` (groups on `top-route-10`) | met |
-| Hold at FF, top | 8 ps uncertainty | +4.4 ps in both modes | `top-signoff-4` (groups on `top-route-10`) | met |
+| Core clock, setup at SS 0.63 V 100 C, top | 952 ps | -7.8 ps on 3 of 49,241 endpoints (14.7 ps in all), memory read-data inputs behind two hold buffers; -71.0 ps on 44 in `top-route-10`, before the landing buffers and the clock-gate skew; flow 0.00 ps | `top-signoff-5` (groups on `top-route-17`) | missed, pending |
+| Core clock, setup at TT, top | 952 ps | +135.4 ps | `top-signoff-5` | met |
+| Hold at FF, top | 8 ps uncertainty | +4.1 ps in both modes | `top-signoff-5` | met |
 | Clock tree, top | port registers within 30 ps of the mean at each corner; clock slew at TT at most 60 ps | registers at 692 to 774 ps of insertion at SS (median 725, was 916); the sign-off clock check had not ended at hand-in; the own clock report puts the top's port registers at 527.5 to 712.8 ps, 145 ps off their mean, against 30 | `top-signoff-3` (whole run on `top-route-8`), `runs/top-route-8.rst` | open |
-| Slew at the top | 320 ps | 111 / 64 / 51 pins over at SS / TT / FF, worst 0.60 ns; 312 / 291 / 283 in `top-route-8`, before the back-row receivers and the repeaters of the wires between the bands went into the horizontal channel's rows | `top-signoff-4` (groups on `top-route-10`) | missed, pending |
-| Port buffers | a buffer at every port that switches | every port buffered | `top-signoff-4` (groups on `top-route-10`) | met |
-| Router violations, wiring faults | none | 0 and 0 at the slice and the top; the revised top has 2 M7 shorts between back-row pin wires, left by routing again the nets that the dense mesh's vias met, and 0 wiring faults | `slice-route-3`, `top-route-10`, `top-rev-route-7` | missed at the revised top, pending |
-| DRC, LVS | no class of error beyond a stock block's | slice passes both; top LVS passes in `top-signoff-4a` once the stale wells row is gone (the 5,298 untied n-wells were the slices', whose tap master the top did not place); the revised top's LVS finds its two router shorts; top DRC not run this pass (over five hours on this die), and in the 445 windows of `top-signoff-3` that ended, GCUT.AUX.1, M2.A.1, M3.A.1, M4.W.5 to M7.W.5 and V1.M2.EN.2 appear, which stock blocks do not break | `slice-signoff-4`, `top-signoff-4a`, `top-signoff-3` | open |
-| Static IR drop, top | 2% a rail | VDD 2.50%, VSS 2.56%, at the slices' centres (7.53% and 7.34% in `top-route-8`). Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver reads 1.04% and 0.87% for this grid. The own IR sum stands in (see Own analysis) | `top-signoff-4a` (on `top-route-10`), `runs/top-route-10.rst` | tool: pending |
-| Power, top | reported | 980.5 mW on the sign-off workload, passes | `top-signoff-4a` (on `top-route-10`) | met |
-| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS -24.2 ps on 96 endpoints (0.555 ns), the batch slots' clock-gate enables (-81.7 ps on 183 in `top-rev-route-4`); FF hold +4.4 ps; 313 slew pins; IR 2.47% and 2.56% (`tool:` rows, as for the base); LVS finds the two router shorts; wells clean; the [frozen] logic check finds 22,500 changes, since the flow rebuilds logic in each outline | `top-rev-signoff-2` (groups on `top-rev-route-7`) | missed, pending |
-| Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-10` | met |
-| SLVT share | at most 25% of cells | slice 0.00%, top 6.01%, block 0.81% (`top-route-10`) | metrics | met |
+| Slew at the top | 320 ps | 237 / 215 / 208 pins over at SS / TT / FF, worst 0.54 ns: 140 landing-buffer inputs whose runs from the channel receivers the router took round the front row, 88 back-row slice inputs with the same detours; 111 / 64 / 51 in `top-route-10`, where repair buffered those runs | `top-signoff-5` | missed, pending |
+| Port buffers | a buffer at every port that switches | every port buffered | `top-signoff-5` | met |
+| Router violations, wiring faults | none | 0 and 0 at the slice and both tops; the routing check passes at both tops | `slice-route-3`, `top-route-17`, `top-rev-route-12`, `top-signoff-5`, `top-rev-signoff-3` | met |
+| DRC, LVS | no class of error beyond a stock block's | slice passes both; top DRC passes on `top-route-10` (821 of 4,104 windows, no marker beyond the stock rules), not run on `top-route-17`; top LVS passes on `top-route-10` (`top-signoff-4a`), not run on `top-route-17` or `top-rev-route-12` | `slice-signoff-4`, `top-signoff-4b`, `top-signoff-4a` | open on the layouts of record |
+| Static IR drop, top | 2% a rail | VDD 2.50%, VSS 2.56% on `top-route-10`, at the slices' centres (7.53% and 7.34% in `top-route-8`); not measured on `top-route-17`, whose grid is the same (the run had no slice power and ran out of memory). Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver reads 1.04% and 0.87% for this grid. The own IR sum stands in (see Own analysis) | `top-signoff-4a` (on `top-route-10`), `runs/top-route-10.rst` | tool: pending |
+| Power, top | reported | 980.5 mW on the sign-off workload, passes (`top-route-10`); not measured on `top-route-17` | `top-signoff-4a` (on `top-route-10`) | met on `top-route-10` |
+| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS -1.9 ps on 1 endpoint (-24.2 ps on 96 in `top-rev-route-7`, the batch slots' clock-gate enables, which the clock-gate skew closed); TT +125.5 ps; FF hold +5.0 ps; 269 slew pins (313 before); routing clean (the two M7 shorts went with the grid at the floorplan); IR 2.47% and 2.56% on `top-rev-route-7` (`tool:` rows); the [frozen] logic check finds about 22,500 changes, since the flow rebuilds logic in each outline | `top-rev-signoff-3` (groups on `top-rev-route-12`), `top-rev-signoff-2` | missed, pending |
+| Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-17` | met |
+| SLVT share | at most 25% of cells | slice 0.00%, top 2.89% (`top-route-17`), revised top 4.28% | flow's Vt report | met |
 | Slice utilization | 62% at floorplan | 69.9% routed, before fill | metrics, `slice-route-3` | as planned |
 | Top channels between slices | base at most 14 um, revised at most 10 um | base 9.94 um vertical and 12.96 um horizontal, with rows in the middle 10 um of the horizontal one for receivers and repeaters; revised 9.94 and 8.64 um, no rows inside | metrics, metrics-rev | met |
 | Outlines | die area goals 46,000, 407,000 and 390,700 um2 | slice 221.616 x 205.200 um (45,476 um2); top 751.086 x 536.490 um (402,951 um2); revised top 751.086 x 515.160 um (386,929 um2) | floorplans | met |
-| Revised outline pins | south, east and west pins in place, north pins moved with the edge, nothing in the northern tenth of a side | all 5,863 pins pass; the slice files' checksums agree between the two builds | `make check-pins` in CI at d263428, on `top-route-10` and `top-rev-route-7` | met |
-| Scan chains | about 1,000 flops | shift passes through all 40 slice chains and all 264 chains of the top (108 to 988 flops a chain) | scan shift in CI at d263428, `slice-route-3`, `top-route-10` | met |
-| Layout equivalence | proved | slice and top layout netlists equal to the RTL (the equivalence checker, scan held off) | `make eq-top-layout eq-slice-layout` in CI at d263428, on `slice-route-3` and `top-route-10` | met |
+| Revised outline pins | south, east and west pins in place, north pins moved with the edge, nothing in the northern tenth of a side | all 5,863 pins pass; the slice files' checksums agree between the two builds | `make check-pins` on `top-route-17` and `top-rev-route-12`, and in CI at db78ba1 | met |
+| Scan chains | about 1,000 flops | shift passes through all 40 slice chains and all 264 chains of the top (108 to 988 flops a chain) | scan shift on `top-route-17`, and in CI at db78ba1 | met |
+| Layout equivalence | proved | slice and top layout netlists equal to the RTL (the equivalence checker, scan held off) | `make eq-top-layout` on `top-route-17`, and `make eq-top-layout eq-slice-layout` in CI at db78ba1 | met |
 | Sustained workload | at least 2,976 updates per 1,000 cycles | 2,574; the cycle model puts the miss on the bucket store's one write a cycle, and the proposed fix (2,897 in the model) was not taken into the RTL after review | bench, `doc/design_review.rst` | missed, pending |
 | Mutants, slice | 85% of 30, 70% of 20 in control | 29 of 30 (97%), control 18 of 20 (90%) | `slice-signoff-4` | met |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 19 of 20 (95%) | CI's function run at 47bdda6 | met |
@@ -103,15 +105,18 @@ clone at 47bdda6, with the final bench; its four survivors are the four top
 entries above.
 
 What is open, with its best figure and cause, stands in `signoff/pending`:
-at the top, setup at SS on one slice's memory requests, slew on long repair
-runs, IR drop at the slices' centres (a row marked `tool:`, see below), and
-the top's DRC and clock verdicts, which no run of this pass reached; the
-revised outline's setup, slew, IR, frozen logic and two router shorts; and
-the sustained workload. The own flat timing and clock report were not run on
-`top-route-10`; on `top-route-8` they read -39.7 ps of setup at SS (to the
-`mem0_rready` port), -6.3 ps of hold in shift mode on two slice-crossing
-paths, and port registers 145 ps off their mean. The runs of this pass and
-the trials that were dropped are in `runs/top-route-10.rst`.
+at the top, setup at SS on three memory read-data inputs, slew on the runs
+between the back row and the band, IR drop at the slices' centres (a row
+marked `tool:`, see below), and the clock, constraint and exception verdicts,
+which no run has reached on the top (the timing audit's functional SS part
+took 107 minutes on `top-route-10`); the revised outline's setup on one
+endpoint, slew, IR, frozen logic, and its LVS, not rerun since its shorts
+went; and the sustained workload. The own flat timing of `top-route-17`
+ended only its functional SS session: -32.8 ps of setup on the outputs
+`mem0_rready` and `mem5_rready` against the port budget, with the memory
+ports' R-channel register slices about 100 ps after the mean port arrival,
+and +12.5 ps of hold. The runs of this pass and the trials that were dropped
+are in `runs/top-route-17.rst`.
 
 The sign-off command's ir check draws a hardened block's current from the
 middle of each of its supply pin shapes. The slice's pins are 38 M6 straps
@@ -135,7 +140,7 @@ of the top, each built the same way. Last come the equivalence of each
 layout netlist with the RTL, a shift through every scan chain and the pin
 check of the two outlines. The route check fails on router violations,
 wiring faults, negative slack, unconstrained endpoints and unmatched
-constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME passed in 39 minutes (2,317 s) at commit d263428, and rebuilt `top-route-10` and `top-rev-route-7` with DEFs equal to those of record.
+constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME passed in 28 minutes (1,655 s) at commit db78ba1, and rebuilt `top-route-17` and `top-rev-route-12` with DEFs equal byte for byte to those of record; both layout netlists' equivalence, the scan shift through every chain and the pin check passed there.
 
 | Target | What it does |
 |---|---|
