@@ -71,3 +71,6 @@ top-signoff-5,2026-12-23,036bc61,rae_top,signoff,,,-7.84,-14.73,,,,"groups on to
 top-rev-signoff-3,2026-12-23,036bc61,rae_top_rev,signoff,,,-1.93,-1.93,,,,"groups on top-rev-route-12 (as top-signoff-5): setup at SS -1.9 ps on 1 endpoint (u_slice0's gather data behind four BUFx2 from the band receiver); hold met; slew 269/241/236 pins (120 band receivers, 88 back-row slice inputs, 38 in the CSR block); estimates"
 top-route-18,2026-12-23,036bc61+work,rae_top,final,,,0.00,0.00,3.92,,0,"trial: setup ECO margin 15 ps; its sign-off run stopped for lack of memory; dropped"
 top-rev-route-13,2026-12-23,036bc61+work,rae_top_rev,final,,,-4.95,-4.95,6.97,,0,"trial: setup ECO margin 15 ps; sign-off setup at SS -2.3 ps on the same endpoint as top-rev-route-12; dropped"
+top-rev-signoff-3a,2026-12-24,db78ba1,rae_top_rev,signoff,,,,,,,,"lvs alone on top-rev-route-12: every item passes (pins, ports, opens, shorts, wells); only the pending row of the two former shorts failed as stale, and is removed"
+slice-signoff-5,2026-12-24,db78ba1,rae_slice,signoff,92049,22972,5.51,,3.52,,,"whole run with --record on this machine's rebuild of slice-route-3 (figures equal to runs/signoff.csv): SIGNOFF PASS, 28 checks, 4425 s; power 155.58 mW; workload 2574 per kcycle; estimates"
+top-signoff-5b,2026-12-24,db78ba1,rae_top,signoff,,,,,,,,"lvs alone on top-route-17: 7 of 7 items pass (wells clean, no short or open); estimates"

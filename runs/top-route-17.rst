@@ -284,8 +284,10 @@ Not run or not ended
   ir had no slice current, since the slice's own run on this machine's
   rebuild of its GDS had not ended, and the VDD solve was stopped for lack of
   memory. The IR rows of ``top-route-10`` stand.
-- lvs, frozen, clocks, sdc, constrained, exceptions and the function groups
-  were not run on these layouts. A timing audit of ``top-route-10`` (the
+- lvs passes on both layouts (``top-signoff-5b``, ``top-rev-signoff-3a``;
+  the revised outline's row of its two former shorts went as stale). frozen,
+  clocks, sdc, constrained, exceptions and the function groups were not run
+  on these layouts. A timing audit of ``top-route-10`` (the
   checks clocks, sdc, constrained and exceptions) ended its functional SS
   part in 107 minutes and was stopped for lack of memory in its shift part.
 - Flat timing of ``top-route-17``: its functional SS session read -32.8 ps of

@@ -14,8 +14,8 @@ slice `rae_slice`, with 108 SRAM macros.
 
 The picture is the routed and filled top of run `top-route-17`, drawn by
 `flow/top/picture.tcl` in `make final-top`. The design is **not signed
-off** as a whole. The slice passes its whole sign-off run (`slice-signoff-4`,
-SIGNOFF PASS). The top and its revised outline do not: at the top, slew on
+off** as a whole. The slice passes its whole sign-off run (`slice-signoff-5`,
+SIGNOFF PASS, on this machine's rebuild of its files). The top and its revised outline do not: at the top, slew on
 the long wires between the back row and the band, setup at SS by a few
 picoseconds on one or three endpoints, IR drop at the slices' centres (a
 modelling limit of the sign-off command, see below), and the sustained
@@ -37,7 +37,7 @@ is a row of `runs/runs.csv`, with a record in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup at SS +5.5 ps, hold at FF +3.5 ps, 155.58 mW | `slice-signoff-4` (whole run on `slice-route-3`) | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup at SS +5.5 ps, hold at FF +3.5 ps, 155.58 mW | `slice-signoff-5` (whole run on this machine's rebuild of `slice-route-3`; `slice-signoff-4` before) | met |
 | Core clock, setup at SS 0.63 V 100 C, top | 952 ps | -7.8 ps on 3 of 49,241 endpoints (14.7 ps in all), memory read-data inputs behind two hold buffers; -71.0 ps on 44 in `top-route-10`, before the landing buffers and the clock-gate skew; flow 0.00 ps | `top-signoff-5` (groups on `top-route-17`) | missed, pending |
 | Core clock, setup at TT, top | 952 ps | +135.4 ps | `top-signoff-5` | met |
 | Hold at FF, top | 8 ps uncertainty | +4.1 ps in both modes | `top-signoff-5` | met |
@@ -45,10 +45,10 @@ is a row of `runs/runs.csv`, with a record in `runs/`.
 | Slew at the top | 320 ps | 237 / 215 / 208 pins over at SS / TT / FF, worst 0.54 ns: 140 landing-buffer inputs whose runs from the channel receivers the router took round the front row, 88 back-row slice inputs with the same detours; 111 / 64 / 51 in `top-route-10`, where repair buffered those runs | `top-signoff-5` | missed, pending |
 | Port buffers | a buffer at every port that switches | every port buffered | `top-signoff-5` | met |
 | Router violations, wiring faults | none | 0 and 0 at the slice and both tops; the routing check passes at both tops | `slice-route-3`, `top-route-17`, `top-rev-route-12`, `top-signoff-5`, `top-rev-signoff-3` | met |
-| DRC, LVS | no class of error beyond a stock block's | slice passes both; top DRC passes on `top-route-10` (821 of 4,104 windows, no marker beyond the stock rules), not run on `top-route-17`; top LVS passes on `top-route-10` (`top-signoff-4a`), not run on `top-route-17` or `top-rev-route-12` | `slice-signoff-4`, `top-signoff-4b`, `top-signoff-4a` | open on the layouts of record |
+| DRC, LVS | no class of error beyond a stock block's | slice passes both; top DRC passes on `top-route-10` (821 of 4,104 windows, no marker beyond the stock rules), not run on `top-route-17`; top LVS passes on `top-route-17` (`top-signoff-5b`) and on `top-rev-route-12` (`top-rev-signoff-3a`) | `slice-signoff-5`, `top-signoff-4b`, `top-signoff-5b`, `top-rev-signoff-3a` | LVS met; top DRC open on the layouts of record |
 | Static IR drop, top | 2% a rail | VDD 2.50%, VSS 2.56% on `top-route-10`, at the slices' centres (7.53% and 7.34% in `top-route-8`); not measured on `top-route-17`, whose grid is the same (the run had no slice power and ran out of memory). Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver reads 1.04% and 0.87% for this grid. The own IR sum stands in (see Own analysis) | `top-signoff-4a` (on `top-route-10`), `runs/top-route-10.rst` | tool: pending |
 | Power, top | reported | 980.5 mW on the sign-off workload, passes (`top-route-10`); not measured on `top-route-17` | `top-signoff-4a` (on `top-route-10`) | met on `top-route-10` |
-| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS -1.9 ps on 1 endpoint (-24.2 ps on 96 in `top-rev-route-7`, the batch slots' clock-gate enables, which the clock-gate skew closed); TT +125.5 ps; FF hold +5.0 ps; 269 slew pins (313 before); routing clean (the two M7 shorts went with the grid at the floorplan); IR 2.47% and 2.56% on `top-rev-route-7` (`tool:` rows); the [frozen] logic check finds about 22,500 changes, since the flow rebuilds logic in each outline | `top-rev-signoff-3` (groups on `top-rev-route-12`), `top-rev-signoff-2` | missed, pending |
+| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS -1.9 ps on 1 endpoint (-24.2 ps on 96 in `top-rev-route-7`, the batch slots' clock-gate enables, which the clock-gate skew closed); TT +125.5 ps; FF hold +5.0 ps; 269 slew pins (313 before); routing and LVS clean (the two M7 shorts went with the grid at the floorplan); IR 2.47% and 2.56% on `top-rev-route-7` (`tool:` rows); the [frozen] logic check finds about 22,500 changes, since the flow rebuilds logic in each outline | `top-rev-signoff-3` (groups on `top-rev-route-12`), `top-rev-signoff-2` | missed, pending |
 | Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-17` | met |
 | SLVT share | at most 25% of cells | slice 0.00%, top 2.89% (`top-route-17`), revised top 4.28% | flow's Vt report | met |
 | Slice utilization | 62% at floorplan | 69.9% routed, before fill | metrics, `slice-route-3` | as planned |
@@ -110,8 +110,7 @@ between the back row and the band, IR drop at the slices' centres (a row
 marked `tool:`, see below), and the clock, constraint and exception verdicts,
 which no run has reached on the top (the timing audit's functional SS part
 took 107 minutes on `top-route-10`); the revised outline's setup on one
-endpoint, slew, IR, frozen logic, and its LVS, not rerun since its shorts
-went; and the sustained workload. The own flat timing of `top-route-17`
+endpoint, slew, IR and frozen logic; and the sustained workload. The own flat timing of `top-route-17`
 ended only its functional SS session: -32.8 ps of setup on the outputs
 `mem0_rready` and `mem5_rready` against the port budget, with the memory
 ports' R-channel register slices about 100 ps after the mean port arrival,
