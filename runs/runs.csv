@@ -74,3 +74,5 @@ top-rev-route-13,2026-12-23,036bc61+work,rae_top_rev,final,,,-4.95,-4.95,6.97,,0
 top-rev-signoff-3a,2026-12-24,db78ba1,rae_top_rev,signoff,,,,,,,,"lvs alone on top-rev-route-12: every item passes (pins, ports, opens, shorts, wells); only the pending row of the two former shorts failed as stale, and is removed"
 slice-signoff-5,2026-12-24,db78ba1,rae_slice,signoff,92049,22972,5.51,,3.52,,,"whole run with --record on this machine's rebuild of slice-route-3 (figures equal to runs/signoff.csv): SIGNOFF PASS, 28 checks, 4425 s; power 155.58 mW; workload 2574 per kcycle; estimates"
 top-signoff-5b,2026-12-24,db78ba1,rae_top,signoff,,,,,,,,"lvs alone on top-route-17: 7 of 7 items pass (wells clean, no short or open); estimates"
+top-signoff-5a,2026-12-23,036bc61,rae_top,signoff,,,,,,,,"grid on top-route-17: 7 of 7 pass; its power and ir ran without the slice's own run on this machine and ran out of memory, superseded by top-signoff-5c"
+top-signoff-5c,2026-12-24,b3bfee5,rae_top,signoff,,,,,,,,"power, ir, levels on top-route-17 after slice-signoff-5: power 980.39 mW passes; ir VDD 2.497% at u_slice4, VSS 2.5577% at u_slice3 (tool rows); levels passes, its pending row removed; estimates"

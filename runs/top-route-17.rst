@@ -280,10 +280,14 @@ Not run or not ended
   6,764 s, 821 of 4,104 windows): no marker beyond the stock rules, so the
   M9.W.5 row went. On ``top-route-17`` it was started and stopped when the
   machine ran out of memory.
-- power, ir and grid on ``top-route-17``: grid passed; power read 46.9 mW and
-  ir had no slice current, since the slice's own run on this machine's
-  rebuild of its GDS had not ended, and the VDD solve was stopped for lack of
-  memory. The IR rows of ``top-route-10`` stand.
+- power, ir and grid on ``top-route-17``: grid passed (``top-signoff-5a``).
+  A first power and ir run had no slice power, since the slice's own run on
+  this machine's rebuild of its GDS had not ended, and its VDD solve was
+  stopped for lack of memory. Run again after the slice's whole run passed
+  (``slice-signoff-5``), power reads 980.39 mW and passes, ir reads VDD
+  2.497% at ``u_slice4`` and VSS 2.5577% at ``u_slice3``, as on
+  ``top-route-10`` (the ``tool:`` rows), and levels passes, so its pending
+  row went (``top-signoff-5c``).
 - lvs passes on both layouts (``top-signoff-5b``, ``top-rev-signoff-3a``;
   the revised outline's row of its two former shorts went as stale). frozen,
   clocks, sdc, constrained, exceptions and the function groups were not run

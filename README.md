@@ -46,8 +46,8 @@ is a row of `runs/runs.csv`, with a record in `runs/`.
 | Port buffers | a buffer at every port that switches | every port buffered | `top-signoff-5` | met |
 | Router violations, wiring faults | none | 0 and 0 at the slice and both tops; the routing check passes at both tops | `slice-route-3`, `top-route-17`, `top-rev-route-12`, `top-signoff-5`, `top-rev-signoff-3` | met |
 | DRC, LVS | no class of error beyond a stock block's | slice passes both; top DRC passes on `top-route-10` (821 of 4,104 windows, no marker beyond the stock rules), not run on `top-route-17`; top LVS passes on `top-route-17` (`top-signoff-5b`) and on `top-rev-route-12` (`top-rev-signoff-3a`) | `slice-signoff-5`, `top-signoff-4b`, `top-signoff-5b`, `top-rev-signoff-3a` | LVS met; top DRC open on the layouts of record |
-| Static IR drop, top | 2% a rail | VDD 2.50%, VSS 2.56% on `top-route-10`, at the slices' centres (7.53% and 7.34% in `top-route-8`); not measured on `top-route-17`, whose grid is the same (the run had no slice power and ran out of memory). Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver reads 1.04% and 0.87% for this grid. The own IR sum stands in (see Own analysis) | `top-signoff-4a` (on `top-route-10`), `runs/top-route-10.rst` | tool: pending |
-| Power, top | reported | 980.5 mW on the sign-off workload, passes (`top-route-10`); not measured on `top-route-17` | `top-signoff-4a` (on `top-route-10`) | met on `top-route-10` |
+| Static IR drop, top | 2% a rail | VDD 2.50%, VSS 2.56% on `top-route-17` (`top-signoff-5c`), as on `top-route-10`, at the slices' centres (7.53% and 7.34% in `top-route-8`). Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver reads 1.04% and 0.87% for this grid. The own IR sum stands in (see Own analysis) | `top-signoff-5c` (on `top-route-17`), `runs/top-route-10.rst` | tool: pending |
+| Power, top | reported | 980.4 mW on the sign-off workload, passes; each slice counts with the 155.6 mW of its own run | `top-signoff-5c` (on `top-route-17`) | met |
 | Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS -1.9 ps on 1 endpoint (-24.2 ps on 96 in `top-rev-route-7`, the batch slots' clock-gate enables, which the clock-gate skew closed); TT +125.5 ps; FF hold +5.0 ps; 269 slew pins (313 before); routing and LVS clean (the two M7 shorts went with the grid at the floorplan); IR 2.47% and 2.56% on `top-rev-route-7` (`tool:` rows); the [frozen] logic check finds about 22,500 changes, since the flow rebuilds logic in each outline | `top-rev-signoff-3` (groups on `top-rev-route-12`), `top-rev-signoff-2` | missed, pending |
 | Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-17` | met |
 | SLVT share | at most 25% of cells | slice 0.00%, top 2.89% (`top-route-17`), revised top 4.28% | flow's Vt report | met |
