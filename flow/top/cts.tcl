@@ -31,17 +31,22 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
     -root_buf BUFx16f_ASAP7_75t_L -max_slew 50 -max_skew 106
 
 # PORT BUDGETS
+source flow/top/budgets.tcl
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_budgets 0
 report_clock_latency -digits 1
 
 # CLOCK-GATE SKEW
-# Gates whose enables miss by the placement estimate take their clock later,
-# where the paths out of their registers keep 150 ps.
+# Gates whose enables have less than 30 ps by the placement estimate take
+# their clock later, where the paths out of their registers keep 150 ps.
+# Routing took about 10 ps from these enables: at 20 ps, batch slot 3 of
+# the revised outline ended at -5.7 ps (top-rev-route-14c).
 source flow/top/gate_skew.tcl
-delay_gate_clocks BUFx2_ASAP7_75t_L 20.0 150.0 4
+delay_gate_clocks BUFx2_ASAP7_75t_L 30.0 150.0 6
+estimate_parasitics -placement
+read_budgets 0
 
 # SETUP AND HOLD
 # As in the slice, hold is repaired with scan_en free too.

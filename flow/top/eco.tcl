@@ -8,16 +8,11 @@ source flow/common/corners.tcl
 
 # DESIGN
 read_db $out_dir/routed.odb
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# scan_en is freed so that the shift paths' hold is seen. Its setup belongs
-# to shift mode at 10 ns, not to the functional period.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+# The SDC is read once the routed wires are extracted (flow/top/budgets.tcl),
+# with scan_en freed so that the shift paths' hold is seen.
+source flow/top/budgets.tcl
 
 # VIA RESISTANCE
 # The technology LEF gives the cuts no resistance, while sign-off extracts
@@ -31,6 +26,42 @@ proc extract {} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
   write_spef $out_dir/eco.spef
   read_spef $out_dir/eco.spef
+  read_budgets 1
+}
+
+# Each pass ends with its new and resized cells legalized, their nets routed
+# and the whole layout extracted, so that the next pass times real wires.
+# Timed on placement estimates, the passes of top-route-19 put two hold
+# buffers on memory read-data inputs that had 74 ps of setup and 27 ps of
+# hold on the extracted wires; they then missed setup by 5.1 ps.
+proc settle {} {
+  global block out_dir movable touched
+  if {![dict size $movable]} {
+    return
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -start_incremental
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 16
+  set movable [dict create]
+  set touched [dict create]
+  extract
 }
 
 # SETUP ECO
@@ -44,61 +75,71 @@ set setup_margin 5.0
 set strong_buffer BUFx6f_ASAP7_75t_SL
 set db [ord::get_db]
 set block [ord::get_db_block]
-set touched {}
-set resized {}
-extract
-for {set pass 0} {$pass < 2} {incr pass} {
-  set changed 0
-  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
-      -group_path_count 1000 -endpoint_path_count 1] {
-    foreach point [get_property $path_end points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [string match *DFF* $master] || [string match SDF* $master]} {
-        continue
-      }
-      if {[regexp {^BUFx(2|3|4)_ASAP7_75t_(R|L|SL)$} $master]} {
-        set target $strong_buffer
-      } elseif {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> function]} {
-        set target ${function}_ASAP7_75t_SL
-      } else {
-        continue
-      }
-      set new_master [$db findMaster $target]
-      if {$new_master eq "NULL"} {
-        continue
-      }
-      if {[[$inst getMaster] getWidth] != [$new_master getWidth]} {
-        dict set resized [$inst getName] 1
-        foreach inst_iterm [$inst getITerms] {
-          set net [$inst_iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set touched [$net getName] 1
+set touched [dict create]
+set movable [dict create]
+set resized 0
+
+proc speed_up_paths {passes resize} {
+  global setup_margin strong_buffer db movable touched resized
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set changed 0
+    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [string match *DFF* $master] || [string match SDF* $master]} {
+          continue
+        }
+        if {!$resize && [regexp {^(eco_)?hold[0-9]+$} [$inst getName]]} {
+          continue
+        }
+        if {$resize && [regexp {^BUFx(2|3|4)_ASAP7_75t_(R|L|SL)$} $master]} {
+          set target $strong_buffer
+        } elseif {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> function]} {
+          set target ${function}_ASAP7_75t_SL
+        } else {
+          continue
+        }
+        set new_master [$db findMaster $target]
+        if {$new_master eq "NULL"} {
+          continue
+        }
+        if {[[$inst getMaster] getWidth] != [$new_master getWidth]} {
+          dict set movable [$inst getName] 1
+          incr resized
+          foreach inst_iterm [$inst getITerms] {
+            set net [$inst_iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+              dict set touched [$net getName] 1
+            }
           }
         }
+        $inst swapMaster $new_master
+        incr changed
       }
-      $inst swapMaster $new_master
-      incr changed
     }
+    puts "setup ECO pass $pass: $changed cells swapped"
+    if {!$changed} {
+      break
+    }
+    settle
   }
-  puts "setup ECO pass $pass: $changed cells swapped"
-  if {!$changed} {
-    break
-  }
-  estimate_parasitics -placement
 }
-puts "setup ECO: [dict size $resized] buffers resized"
+
+extract
+speed_up_paths 2 1
+puts "setup ECO: $resized buffers resized"
 
 # HOLD ECO
 # Sign-off read FF hold 5 ps below the flow on top-route-6 (-1.3 against
 # +3.9 ps), at scan inputs and at two AHB inputs. Every endpoint under 8 ps
 # of hold at FF whose setup has 100 ps to spare gets a buffer at its pin,
-# for up to three passes. The other cells keep their places, and only the
-# nets that the buffers cut are routed again.
+# for up to three passes.
 # Ends launched at an input port get a wider margin: on the tree of
 # top-route-8 sign-off read -0.4 ps of FF hold from rpl_tready, where the
 # flow read over 8 ps, since the port's budget counts from the mean arrival
@@ -107,7 +148,6 @@ set hold_margin 8.0
 set port_hold_margin 15.0
 set setup_spare 100.0
 set added 0
-extract
 for {set pass 0} {$pass < 3} {incr pass} {
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $port_hold_margin \
@@ -132,6 +172,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
       -buffer_name eco_hold -net_name eco_hold_net]
     set buffer [sta::sta_to_db_inst $made]
+    dict set movable [$buffer getName] 1
     foreach buffer_iterm [$buffer getITerms] {
       set net [$buffer_iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -141,35 +182,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
     incr added
   }
   puts "hold ECO pass $pass: [llength $pins] endpoints buffered"
-  estimate_parasitics -placement
+  settle
 }
 puts "hold ECO: $added buffers"
 
-# LEGALIZE AND ROUTE
-if {$added || [dict size $resized]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold* [$inst getName]]
-        && ![dict exists $resized [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -start_incremental
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter 16
-  extract
-}
+# LAST SETUP PASS
+# Paths that the hold pass's routing left under the margin take SLVT twins
+# only, which keeps every footprint and wire, and hold buffers keep their
+# cells (mem0_bvalid to u_mem_port0.u_b, -3.2 ps in top-route-19d).
+speed_up_paths 1 0
+
 report_worst_slack -min
 report_worst_slack -max
 

@@ -53,6 +53,8 @@ puts "route: $violations router violations, $faults wiring faults"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef
+source flow/top/budgets.tcl
+read_budgets 1
 report_wns > $out_dir/final_wns.rpt
 report_tns >> $out_dir/final_wns.rpt
 report_worst_slack -min >> $out_dir/final_wns.rpt

@@ -20,11 +20,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# RUNS OVER THE FRONT ROW
+source flow/top/back_row_runs.tcl
+bound_back_row_runs 1.1 10.0
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -guide_file $out_dir/route.guide \
     -congestion_report_file $out_dir/route_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+source flow/top/budgets.tcl
+read_budgets 1
 report_wns
 report_worst_slack -min
 
@@ -72,6 +78,11 @@ puts "nets of shorts routed again: $rerouted"
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1 -droute_end_iter 24
 
 # ROUTED REPAIR
+# The budgets are read again against the routed wires first.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $out_dir/routed_first.spef
+read_spef $out_dir/routed_first.spef
+read_budgets 1
 repair_routed_timing -rounds 3 -hold_margin 4 \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -output_drc $out_dir/route_drc.rpt -droute_end_iter 16]
