@@ -107,16 +107,16 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/top/pin_
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/placed.odb flow/top/groute.tcl
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/groute.log flow/top/groute.tcl > /dev/null
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb $(SLICE_FAST_LIB) flow/top/cts.tcl flow/top/gate_skew.tcl flow/common/corners.tcl constraints/rae_top.sdc
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb $(SLICE_FAST_LIB) flow/top/cts.tcl flow/top/gate_skew.tcl flow/top/budgets.tcl flow/common/corners.tcl constraints/rae_top.sdc
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/cts.log flow/top/cts.tcl > /dev/null
 
-$(TOP_DIR)/routed.odb: $(TOP_DIR)/cts.odb flow/top/route.tcl flow/common/corners.tcl constraints/rae_top.sdc
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/cts.odb flow/top/route.tcl flow/top/back_row_runs.tcl flow/top/budgets.tcl flow/common/corners.tcl constraints/rae_top.sdc
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/route.log flow/top/route.tcl > /dev/null
 
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.odb flow/top/eco.tcl flow/common/corners.tcl constraints/rae_top.sdc
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.odb flow/top/eco.tcl flow/top/budgets.tcl flow/common/corners.tcl constraints/rae_top.sdc
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/eco.log flow/top/eco.tcl > /dev/null
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/top/finish.tcl flow/common/corners.tcl flow/common/vt.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/top/finish.tcl flow/top/budgets.tcl flow/common/corners.tcl flow/common/vt.tcl
 	$(TOP_ENV) $(LAYPNR) -log $(TOP_DIR)/finish.log flow/top/finish.tcl > /dev/null
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/route_check.txt: $(TOP_DIR)/final.odb
