@@ -148,4 +148,12 @@ signoff: final-slice slice-views final-top final-top-rev handoff
 	signoff run signoff/rae_slice.toml -j 4
 	signoff run signoff/rae_top.toml -j 4
 	signoff run signoff/rae_top_rev.toml -j 4
-	$(MAKE) eq-slice-layout eq-top-layout scan-shift-slice scan-shift-top check-pins metrics metrics-rev flat-timing clock-report ir-drop
+	$(MAKE) eq-slice-layout eq-top-layout scan-shift-slice scan-shift-top check-pins metrics metrics-rev flat-timing clock-report ir-drop \
+		mutant-proofs
+
+# MUTANT PROOFS
+# The two survivors of the top's mutant check that change no output, proved
+# unit by unit, each proof beside a run on a broken copy that must fail.
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 tb/formal/mutant_proofs.py --out build/mutant_proofs
