@@ -338,12 +338,12 @@ by the current floorplan scripts.
 What the strip cost
 ~~~~~~~~~~~~~~~~~~~
 
-Both outlines built by the same scripts at commit 036bc61 (``top-route-17``
-and ``top-rev-route-12``), timed by the sign-off command's groups
-(``top-signoff-5`` and ``top-rev-signoff-3``); IR from the last runs that
-measured it (``top-signoff-4a`` on ``top-route-10``, ``top-rev-signoff-2``
-on ``top-rev-route-7``, the same grid, then laid after routing). Estimates: the SRAMs have typical views
-only.
+Both outlines built by the same scripts at commit 84d093f (``top-route-19e``
+and ``top-rev-route-14e``), timed by the sign-off command's groups
+(``top-signoff-7`` and ``top-rev-signoff-4``); IR from the last runs that
+measured it (``top-signoff-7`` on ``top-route-19e``, ``top-rev-signoff-2``
+on ``top-rev-route-7``, the same grid). Estimates: the SRAMs have typical
+views only.
 
 .. list-table::
    :header-rows: 1
@@ -355,37 +355,35 @@ only.
      - 12.96 um, 10 um of rows (receivers, repeaters)
      - 8.64 um, none
    * - Setup, func, SS / TT / FF
-     - -7.8 / +135.4 / +203.4 ps
-     - -1.9 / +125.5 / +189.6 ps
-   * - Setup TNS, func, SS
-     - -14.7 ps (3 endpoints)
-     - -1.9 ps (1 endpoint)
+     - +5.4 / +133.4 / +196.4 ps
+     - +1.8 / +119.6 / +184.0 ps
    * - Setup, shift, SS / TT / FF
-     - +3,989.8 / +4,706.0 / +5,135.4 ps
-     - +4,024.0 / +4,811.1 / +5,245.5 ps
+     - +4,041.4 / +4,739.6 / +5,165.1 ps
+     - +3,903.8 / +4,725.8 / +5,191.5 ps
    * - Hold, both modes, SS / TT / FF
-     - +12.1 / +10.4 / +4.1 ps
-     - +18.6 / +12.8 / +5.0 ps
+     - +13.8 / +11.6 / +2.7 ps
+     - +16.9 / +11.5 / +0.1 ps
    * - Slew pins over 320 ps, SS
-     - 237
-     - 269
-   * - Wire length
-     - 3,110,400 um
-     - 3,096,400 um
+     - 322
+     - 387
+   * - Global-route wire length (the flow's route stage)
+     - 3,352,626 um
+     - 3,348,078 um
    * - Global-route overflow (the flow's route stage)
-     - 1,155 tracks
-     - 881 tracks
+     - 369 edges
+     - 423 edges
    * - IR drop at the slices' centres, VDD / VSS
      - 2.50% / 2.56%
      - 2.47% / 2.56%
 
 The revised outline loses the horizontal channel's rows, so its back-row
-outputs have their receivers in the band, as before the channel rows; that
-is most of its slew pins. Its setup and overflow came out a little better
-than the base's. The flow's repair moves by several picoseconds on small
-changes (a wider margin of the setup ECO took the revised outline's flow
-setup from -0.42 to -4.95 ps, ``top-rev-route-13``), so we do not read that
-difference as a gain of the outline.
+outputs have their receivers in the band, and its CSR block sits under a
+shrunken north band (38 of its slew pins). Both outlines now meet setup and
+hold at every corner. The revised outline's timing came out a few
+picoseconds below the base's at SS and FF; the flow's repair moves by that
+much on small changes (a wider margin of the setup ECO took the revised
+outline's flow setup from -0.42 to -4.95 ps, ``top-rev-route-13``), so we
+read only the slew pins as a cost of the outline.
 
 Pins
 ----

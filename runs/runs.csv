@@ -76,3 +76,22 @@ slice-signoff-5,2026-12-24,db78ba1,rae_slice,signoff,92049,22972,5.51,,3.52,,,"w
 top-signoff-5b,2026-12-24,db78ba1,rae_top,signoff,,,,,,,,"lvs alone on top-route-17: 7 of 7 items pass (wells clean, no short or open); estimates"
 top-signoff-5a,2026-12-23,036bc61,rae_top,signoff,,,,,,,,"grid on top-route-17: 7 of 7 pass; its power and ir ran without the slice's own run on this machine and ran out of memory, superseded by top-signoff-5c"
 top-signoff-5c,2026-12-24,b3bfee5,rae_top,signoff,,,,,,,,"power, ir, levels on top-route-17 after slice-signoff-5: power 980.39 mW passes; ir VDD 2.497% at u_slice4, VSS 2.5577% at u_slice3 (tool rows); levels passes, its pending row removed; estimates"
+top-route-19,2026-12-24,5b95245+work,rae_top,final,,,-5.70,-5.70,4.51,366,0,"trial: SDC read again after each stage's parasitics, runs over the front row bounded in length; landing detours 57 -> 0; an ECO hold pass on placement estimates put two buffers on a memory input with 74 ps of setup (u_mem_port0.u_r.out_data[231])"
+top-route-19b,2026-12-24,5b95245+work,rae_top,final,,,-5.15,-5.15,4.51,366,0,"trial: ECO setup cost counted per hold buffer; same miss, since the later passes still timed on estimates; dropped"
+top-route-19c,2026-12-24,5b95245+work,rae_top,final,122578,,0.00,0.00,4.50,366,0,"trial: ECO passes legalized, routed and extracted between passes; 1376 ECO hold buffers; sign-off top-signoff-6: setup SS -4.8 ps on 1 endpoint, slew 356 pins"
+top-route-19d,2026-12-24,5b95245+work,rae_top,final,122549,,-3.20,-3.20,4.89,369,0,"trial: clock-gate skew at 30 ps with six buffers; miss on mem0_bvalid to u_mem_port0.u_b after the hold pass"
+top-route-19e,2026-12-24,84d093f,rae_top,final,122549,,0.00,0.00,4.89,369,0,"record: and a last SLVT-only setup pass; 1509 ECO hold buffers; SLVT 2.96%; built with the scripts of 84d093f"
+top-route-19f,2026-12-24,84d093f+work,rae_top,groute,,,-322.82,,-68.61,6964,,"trial: double width and spacing on M6 and M7 for every run over the front row; global-route overflow, stopped"
+top-route-19g,2026-12-24,84d093f+work,rae_top,groute,,,,,,4237,,"trial: double width and spacing on M7 alone, M7 over the front row at full capacity; 1598 runs gave up the rule, M7 overflow 2962; stopped"
+top-route-19h,2026-12-24,84d093f+work,rae_top,eco,,,,,,,123682,"trial: ECO giving the rule to the 443 runs over 195 ps in the flow; detailed router at about 124000 violations after five iterations; stopped"
+top-route-19i,2026-12-24,84d093f+work,rae_top,groute,,,-174.80,,-69.96,105424,,"trial: every second M7 track over the front-row slices blocked; global routing counted M7 there as full (102535 edges); stopped"
+top-route-19j,2026-12-24,84d093f+work,rae_top,final,,,-6.85,-6.85,5.47,1105,0,"trial: top-route-19e's flow without the run bounds, for the slew comparison"
+top-rev-route-14,2026-12-24,5b95245+work,rae_top_rev,final,118084,,-4.45,-14.08,5.61,429,0,"trial: as top-route-19"
+top-rev-route-14c,2026-12-24,5b95245+work,rae_top_rev,final,117705,,-5.67,-19.64,5.28,429,0,"trial: as top-route-19c; batch slot 3's clock-gate enable, +4.0 ps at the tree"
+top-rev-route-14d,2026-12-24,5b95245+work,rae_top_rev,final,117359,,0.00,0.00,4.32,423,0,"trial: clock-gate skew at 30 ps with six buffers"
+top-rev-route-14e,2026-12-24,84d093f,rae_top_rev,final,117359,,0.00,0.00,4.32,423,0,"record: and the last SLVT-only setup pass (nothing to swap); 1164 ECO hold buffers; SLVT 4.04%"
+top-rev-route-14f,2026-12-24,84d093f+work,rae_top_rev,groute,,,-519.14,,-48.01,3215,,"trial: as top-route-19f; stopped"
+top-rev-route-14g,2026-12-24,84d093f+work,rae_top_rev,groute,,,,,,3889,,"trial: as top-route-19g; 1511 runs gave up the rule, M7 overflow 2815; stopped"
+top-signoff-6,2026-12-24,5b95245+work,rae_top,signoff,,,-4.84,-4.84,,,,"slack and electrical on top-route-19c: setup SS -4.8 ps on u_mem_port4.u_r.out_data[141] to u_slice4/mem_rdata[134], a run over the front row; slew 356/352/352 pins, worst 0.431 ns at pin_landing30268/A; estimates"
+top-rev-signoff-4,2026-12-24,84d093f,rae_top_rev,signoff,,,1.8,,0.1,,,"slack and electrical on top-rev-route-14e: setup func SS +1.8 ps, TT +119.6, FF +184.0, shift SS +3903.8; hold SS +16.9, TT +11.5, FF +0.1 ps in both modes (the setup row is stale and goes); slew 387/385/383 pins, worst 0.876 ns at u_csr/_638_/B2; estimates"
+top-signoff-8,2026-12-24,84d093f+work,rae_top,signoff,,,,,,,,"electrical on top-route-19j (no run bounds): slew 205/190/182 pins at SS/TT/FF, worst 0.565 ns at pin_landing28960/A, the detoured runs back; fewer pins than top-route-19e but a worse worst, and the flow's setup missed by 6.85 ps; estimates"

@@ -12,25 +12,26 @@ slice `rae_slice`, with 108 SRAM macros.
 
 ![Routed top level: six slices in two rows, south band with the port logic](doc/images/rae_top_routed.png)
 
-The picture is the routed and filled top of run `top-route-17`, drawn by
+The picture is the routed and filled top of run `top-route-19e`, drawn by
 `flow/top/picture.tcl` in `make final-top`. The design is **not signed
 off** as a whole. The slice passes its whole sign-off run (`slice-signoff-5`,
-SIGNOFF PASS, on this machine's rebuild of its files). The top and its revised outline do not: at the top, slew on
-the long wires between the back row and the band, setup at SS by a few
-picoseconds on one or three endpoints, IR drop at the slices' centres (a
-modelling limit of the sign-off command, see below), and the sustained
-workload still miss, each with its figure and cause in `signoff/pending`. Release 1.0 has not been cut,
-since its bar is SIGNOFF PASS at every level and outline. The RTL is frozen
-at commit d484806 (see the RTL freeze section of `doc/plan.rst`); the bench
-has grown since, the RTL has not.
+SIGNOFF PASS, on this machine's rebuild of its files). The top and its
+revised outline now meet setup and hold at every corner in both modes, but
+do not pass: slew on the long runs between the back row and the band, IR
+drop at the slices' centres (a modelling limit of the sign-off command, see
+below), the revised outline's frozen logic and the sustained workload still
+miss, each with its figure and cause in `signoff/pending`. Release 1.0 has
+not been cut, since its bar is SIGNOFF PASS at every level and outline. The
+RTL is frozen at commit d484806 (see the RTL freeze section of
+`doc/plan.rst`); the bench has grown since, the RTL has not.
 
 ## Targets and results
 
 Layout figures come from `make` runs at the pinned thread counts (slice 6,
 top 4): the slice `slice-route-3` (its files unchanged since 18b45f4, and
-rebuilt the same by CI on a clean clone at 47bdda6), the top `top-route-17`
-and the revised outline `top-rev-route-12`, both at commit 036bc61 (records
-in `runs/top-route-17.rst`). Sign-off
+rebuilt the same by CI on a clean clone at 47bdda6), the top `top-route-19e`
+and the revised outline `top-rev-route-14e`, both built by the scripts of
+commit 84d093f (records in `runs/top-route-19.rst`). Sign-off
 figures come from the runs named in each row. The SRAMs have typical-only
 views, so every slack, power and IR figure below is an estimate. Each run
 is a row of `runs/runs.csv`, with a record in `runs/`.
@@ -38,19 +39,19 @@ is a row of `runs/runs.csv`, with a record in `runs/`.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup at SS +5.5 ps, hold at FF +3.5 ps, 155.58 mW | `slice-signoff-5` (whole run on this machine's rebuild of `slice-route-3`; `slice-signoff-4` before) | met |
-| Core clock, setup at SS 0.63 V 100 C, top | 952 ps | -7.8 ps on 3 of 49,241 endpoints (14.7 ps in all), memory read-data inputs behind two hold buffers; -71.0 ps on 44 in `top-route-10`, before the landing buffers and the clock-gate skew; flow 0.00 ps | `top-signoff-5` (groups on `top-route-17`) | missed, pending |
-| Core clock, setup at TT, top | 952 ps | +135.4 ps | `top-signoff-5` | met |
-| Hold at FF, top | 8 ps uncertainty | +4.1 ps in both modes | `top-signoff-5` | met |
+| Core clock, setup at SS 0.63 V 100 C, top | 952 ps | +5.4 ps in mode func, +4,041 ps in shift; -7.8 ps on 3 endpoints in `top-route-17`, where the flow picked the port budgets' reference register before its parasitics were read | `top-signoff-7` (whole run on `top-route-19e`) | met |
+| Core clock, setup at TT, top | 952 ps | +133.4 ps | `top-signoff-7` | met |
+| Hold at FF, top | 8 ps uncertainty | +2.7 ps in both modes (+13.8 at SS, +11.6 at TT) | `top-signoff-7` | met |
 | Clock tree, top | port registers within 30 ps of the mean at each corner; clock slew at TT at most 60 ps | registers at 692 to 774 ps of insertion at SS (median 725, was 916); the sign-off clock check had not ended at hand-in; the own clock report puts the top's port registers at 527.5 to 712.8 ps, 145 ps off their mean, against 30 | `top-signoff-3` (whole run on `top-route-8`), `runs/top-route-8.rst` | open |
-| Slew at the top | 320 ps | 237 / 215 / 208 pins over at SS / TT / FF, worst 0.54 ns: 140 landing-buffer inputs whose runs from the channel receivers the router took round the front row, 88 back-row slice inputs with the same detours; 111 / 64 / 51 in `top-route-10`, where repair buffered those runs | `top-signoff-5` | missed, pending |
+| Slew at the top | 320 ps | 322 / 312 / 309 pins over at SS / TT / FF, worst 0.50 ns: 202 landing-buffer inputs and 110 back-row slice inputs at the ends of straight runs over the front row, whose load is mostly coupling to the next runs; the flow reads these slews 1.44 to 1.80 times lower than sign-off; 237 in `top-route-17`, where the router sent some runs round the front row | `top-signoff-7` | missed, pending |
 | Port buffers | a buffer at every port that switches | every port buffered | `top-signoff-5` | met |
-| Router violations, wiring faults | none | 0 and 0 at the slice and both tops; the routing check passes at both tops | `slice-route-3`, `top-route-17`, `top-rev-route-12`, `top-signoff-5`, `top-rev-signoff-3` | met |
+| Router violations, wiring faults | none | 0 and 0 at the slice and both tops; the routing check passes on `top-route-19e` and passed on `top-rev-route-12` (not run on `top-rev-route-14e`) | `slice-route-3`, `top-route-19e`, `top-rev-route-14e`, `top-signoff-7`, `top-rev-signoff-3` | met |
 | DRC, LVS | no class of error beyond a stock block's | slice passes both; top DRC passes on `top-route-10` (821 of 4,104 windows, no marker beyond the stock rules), not run on `top-route-17`; top LVS passes on `top-route-17` (`top-signoff-5b`) and on `top-rev-route-12` (`top-rev-signoff-3a`) | `slice-signoff-5`, `top-signoff-4b`, `top-signoff-5b`, `top-rev-signoff-3a` | LVS met; top DRC open on the layouts of record |
-| Static IR drop, top | 2% a rail | VDD 2.50%, VSS 2.56% on `top-route-17` (`top-signoff-5c`), as on `top-route-10`, at the slices' centres (7.53% and 7.34% in `top-route-8`). Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver reads 1.04% and 0.87% for this grid. The own IR sum stands in (see Own analysis) | `top-signoff-5c` (on `top-route-17`), `runs/top-route-10.rst` | tool: pending |
+| Static IR drop, top | 2% a rail | VDD 2.50%, VSS 2.56% on `top-route-19e` (`top-signoff-7`), as on `top-route-17` and `top-route-10`, at the slices' centres (7.53% and 7.34% in `top-route-8`). Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver reads 1.04% and 0.87% for this grid. The own IR sum stands in (see Own analysis) | `top-signoff-7` (on `top-route-19e`), `runs/top-route-10.rst` | tool: pending |
 | Power, top | reported | 980.4 mW on the sign-off workload, passes; each slice counts with the 155.6 mW of its own run | `top-signoff-5c` (on `top-route-17`) | met |
-| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS -1.9 ps on 1 endpoint (-24.2 ps on 96 in `top-rev-route-7`, the batch slots' clock-gate enables, which the clock-gate skew closed); TT +125.5 ps; FF hold +5.0 ps; 269 slew pins (313 before); routing and LVS clean (the two M7 shorts went with the grid at the floorplan); IR 2.47% and 2.56% on `top-rev-route-7` (`tool:` rows); the [frozen] logic check finds about 22,500 changes, since the flow rebuilds logic in each outline | `top-rev-signoff-3` (groups on `top-rev-route-12`), `top-rev-signoff-2` | missed, pending |
-| Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-17` | met |
-| SLVT share | at most 25% of cells | slice 0.00%, top 2.89% (`top-route-17`), revised top 4.28% | flow's Vt report | met |
+| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS +1.8 ps, TT +119.6 ps, FF hold +0.1 ps, both modes (-1.9 ps on 1 endpoint in `top-rev-route-12`); 387 slew pins (269 before), 38 of them in the CSR block under the shrunken north band; routing, LVS and IR not run again on `top-rev-route-14e` (clean on `top-rev-route-12`; IR 2.47% and 2.56% on `top-rev-route-7`, `tool:` rows); the [frozen] logic check finds about 22,500 changes, since the flow rebuilds logic in each outline | `top-rev-signoff-4` (groups on `top-rev-route-14e`), `top-rev-signoff-3`, `top-rev-signoff-2` | missed, pending |
+| Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-19e` and `top-rev-route-14e` | met |
+| SLVT share | at most 25% of cells | slice 0.00%, top 2.96% (`top-route-19e`), revised top 4.04% (`top-rev-route-14e`) | flow's Vt report | met |
 | Slice utilization | 62% at floorplan | 69.9% routed, before fill | metrics, `slice-route-3` | as planned |
 | Top channels between slices | base at most 14 um, revised at most 10 um | base 9.94 um vertical and 12.96 um horizontal, with rows in the middle 10 um of the horizontal one for receivers and repeaters; revised 9.94 and 8.64 um, no rows inside | metrics, metrics-rev | met |
 | Outlines | die area goals 46,000, 407,000 and 390,700 um2 | slice 221.616 x 205.200 um (45,476 um2); top 751.086 x 536.490 um (402,951 um2); revised top 751.086 x 515.160 um (386,929 um2) | floorplans | met |
@@ -62,60 +63,69 @@ is a row of `runs/runs.csv`, with a record in `runs/`.
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 19 of 20 (95%) | CI's function run at 47bdda6 | met |
 | Size | planned 330,000 cells, 108 SRAMs | slice 92,067 cells, top about 70,000, about 622,000 in all, 108 SRAMs | synthesis | planned size misstated |
 
-The remaining mutant survivors change no output in any cycle, or only the
-order or the cycle of transfers that the interface leaves free. The bench
-does not pin those, because the interface does not. Each was argued by
-reasoning from the interface's ordering rules, not proved.
+Two of the top's survivors are equivalent, and `tb/formal/mutant_proofs.py`
+proves it unit by unit with SymbiYosys (`make mutant-proofs`, about 20
+minutes on one core; each proof has a companion run on a broken copy that
+must fail, and does). The others change only the order or the cycle of
+memory transfers, which the ordering rules of the interface specification
+leave free ("Memory requests of different pages: the order is free"); the
+bench cannot pin those, and each is argued below, not proved. The plan
+states no arbitration policy for them.
 
-- Slice, AW arbiter (`rae_lane_round_robin.sv` line 42, `after_last[1]` left
-  out of the OR). When lane 1 is the only requester after lane 0, lane 0 is
-  served again. A page is held by one context from hand-off to its last write
-  response, so the lanes' writes are to different pages, and the order of
-  memory requests of different pages is free. W beats follow the AW order.
-  Each context writes at most 32 lines, so lane 1 is served once lane 0
-  pauses.
-- Slice, reply credit (`rae_lane.sv` line 656, constant 1 read as 0). A fetch
-  record waits until the lane's reply queue is empty. It is applied later,
-  in the same order and with the same value. Only the cycle of the reply
-  write changes, and with it at most the completion order of batches, whose
-  replies are matched by tag.
-- Slice, read preference (`rae_lane.sv` line 509, `read_prefer` inverted). Of
-  a lane's two contexts, the one that read last reads again instead of the
-  two alternating. The contexts hold different pages, so only the order of
-  reads of different pages changes, and a context reads at most 32 lines.
-- Top, AR arbiter of slice 1 (`rae_lane_round_robin.sv` line 23, stuck at 0).
-  The arbiter becomes a fixed priority with lane 0 first; the argument for
-  the AW arbiter holds.
-- Top, reply-store arbiter of slice 1 (`rae_rr_arbiter.sv` line 54, `last[1]`
-  inverted). Every write goes to its own batch and reply slot, and a lane
-  releases its page only after its reply writes have landed. Only the cycle
-  of the writes changes.
-- Top, fetch owners of batch slot 6 (`rae_batch_table.sv` line 210, `map_hit`
-  stuck at 1). An allocation of slot 6 that meets another batch's fetch map
-  writes owners, but clears every fetch-valid bit of the slot on the same
-  edge, and the gather reads an owner only for a valid slot. No output
-  changes.
+- Top, fetch owners of batch slot 6 (`rae_batch_table.sv` line 210,
+  `map_hit` stuck at 1): proved equivalent. The mutant writes owners on a
+  close marker or an allocation that meets another batch's fetch-map write.
+  The proofs show that the batch table's outputs match wherever a slot is
+  valid, given that a close marker and a fetch-slot write never meet; that
+  the receive unpacker never issues the two in one cycle; and that the
+  reply gather reads no owner of a slot that is not valid.
 - Top, reply gather (`rae_reply_gather.sv` line 193, IDLE arm of `pending`
-  not taken). The SEND arm loads `pending` only when a reply flit is
-  accepted, and the gather's reply valid is low in IDLE, so `pending` holds
-  as in the IDLE arm.
+  not taken): proved equivalent. The IDLE arm then falls to the default
+  arm, which loads `pending` only on an accepted reply flit, and the
+  gather's reply valid is low in IDLE.
+- Top, AR arbiter of slice 1 (`rae_lane_round_robin.sv` line 23, the compare
+  for lane 2 stuck at 0): lane 2 waits behind lanes 0 and 1. The lanes hold
+  different pages, so only the order of reads of different pages changes;
+  the memory-port trace differs in 7 of 12 bench runs, which all pass.
+- Top, reply-store arbiter of slice 1 (`rae_rr_arbiter.sv` line 54,
+  `last[1]` inverted): priority changes only when two lanes write the reply
+  store in one cycle. Every write goes to its own batch and reply slot, so
+  only the cycle of the writes changes. The bench reaches that case in slice
+  1 in no cycle outside the fabric-reset run, which is a coverage gap of the
+  bench: a stimulus of 6 pages of 32 fetches into slice 1 gives 125 such
+  cycles, changes the run by 42 cycles and still passes.
+- Slice, AW arbiter (`rae_lane_round_robin.sv` line 42, `after_last[1]`
+  left out of the OR): when lane 1 is the only requester after lane 0, lane
+  0 is served again. The lanes' writes are to different pages, W beats
+  follow the AW order, and each context writes at most 32 lines, so lane 1
+  is served once lane 0 pauses.
+- Slice, reply credit (`rae_lane.sv` line 656, constant 1 read as 0): a
+  fetch record waits until the lane's reply queue is empty. It is applied
+  later, in the same order and with the same value, so only the cycle of
+  the reply write changes.
+- Slice, read preference (`rae_lane.sv` line 509, `read_prefer` inverted):
+  of a lane's two contexts, the one that read last reads again instead of
+  the two alternating. The contexts hold different pages, and a context
+  reads at most 32 lines.
 
-The top's mutant figures come from the function checks of CI on a clean
-clone at 47bdda6, with the final bench; its four survivors are the four top
-entries above.
+The mutant figures come from the function checks of CI on a clean clone at
+47bdda6 and again at 84d093f's bench (the same), 27 of 30 and 19 of 20 at
+the top, 29 of 30 and 18 of 20 at the slice.
 
 What is open, with its best figure and cause, stands in `signoff/pending`:
-at the top, setup at SS on three memory read-data inputs, slew on the runs
-between the back row and the band, IR drop at the slices' centres (a row
-marked `tool:`, see below), and the clock, constraint and exception verdicts,
-which no run has reached on the top (the timing audit's functional SS part
-took 107 minutes on `top-route-10`); the revised outline's setup on one
-endpoint, slew, IR and frozen logic; and the sustained workload. The own flat timing of `top-route-17`
-ended only its functional SS session: -32.8 ps of setup on the outputs
-`mem0_rready` and `mem5_rready` against the port budget, with the memory
-ports' R-channel register slices about 100 ps after the mean port arrival,
-and +12.5 ps of hold. The runs of this pass and the trials that were dropped
-are in `runs/top-route-17.rst`.
+at the top, slew on the runs between the back row and the band, IR drop at
+the slices' centres (a row marked `tool:`, see below) and the sustained
+workload; in the revised outline the same, and its frozen logic. Setup and
+hold pass in both outlines since this pass (`runs/top-route-19.rst`): the
+flow now picks the port budgets' reference register on real wires, and its
+ECO passes time on extracted wires. The slew of the runs is the next work:
+the runs lie on neighbouring M7 tracks where the slice's pins crowd, the
+flow reads their slew 1.44 to 1.80 times lower than sign-off, and three
+ways of spacing them were tried and dropped. The own flat timing of
+`top-route-17` ended only its functional SS session: -32.8 ps of setup on
+the outputs `mem0_rready` and `mem5_rready` against the port budget, with
+the memory ports' R-channel register slices about 100 ps after the mean
+port arrival, and +12.5 ps of hold; it was not run on `top-route-19e`.
 
 The sign-off command's ir check draws a hardened block's current from the
 middle of each of its supply pin shapes. The slice's pins are 38 M6 straps
