@@ -95,3 +95,6 @@ top-rev-route-14g,2026-12-24,84d093f+work,rae_top_rev,groute,,,,,,3889,,"trial: 
 top-signoff-6,2026-12-24,5b95245+work,rae_top,signoff,,,-4.84,-4.84,,,,"slack and electrical on top-route-19c: setup SS -4.8 ps on u_mem_port4.u_r.out_data[141] to u_slice4/mem_rdata[134], a run over the front row; slew 356/352/352 pins, worst 0.431 ns at pin_landing30268/A; estimates"
 top-rev-signoff-4,2026-12-24,84d093f,rae_top_rev,signoff,,,1.8,,0.1,,,"slack and electrical on top-rev-route-14e: setup func SS +1.8 ps, TT +119.6, FF +184.0, shift SS +3903.8; hold SS +16.9, TT +11.5, FF +0.1 ps in both modes (the setup row is stale and goes); slew 387/385/383 pins, worst 0.876 ns at u_csr/_638_/B2; estimates"
 top-signoff-8,2026-12-24,84d093f+work,rae_top,signoff,,,,,,,,"electrical on top-route-19j (no run bounds): slew 205/190/182 pins at SS/TT/FF, worst 0.565 ns at pin_landing28960/A, the detoured runs back; fewer pins than top-route-19e but a worse worst, and the flow's setup missed by 6.85 ps; estimates"
+top-signoff-7a,2026-12-24,0ca198e,rae_top,signoff,,,,,,,,"drc alone on top-route-19e: 3 of 3 items pass, 821 of 4104 windows, 706570 markers in 17 rules that stock blocks break too, none beyond them; 4772 s at -j 10"
+top-signoff-7b,2026-12-24,0ca198e,rae_top,signoff,,,,,,,,"levels alone on top-route-19e: passes; goals cannot be judged without the other groups' figures (errors), faults N/A"
+top-signoff-7,2026-12-24,0ca198e,rae_top,signoff,122549,,5.4,,2.7,,,"whole run on top-route-19e, stopped by hand at 06:46 in its drc (429 of 821 windows, four workers) before its exceptions, goals and record verdicts: clocks 16/16, sdc 21/21, constrained 19/19, mutants, lvs 7/7, routing 6/6, gatesim 22/22, power, bench, coverage, rtl, equiv, crossings, grid, placement, macros, structure, design, size, corners, parasitics and lock pass; slack fails only on the stale setup row (setup SS +5.4, TT +133.4, FF +196.4 ps; hold FF +2.7 ps); electrical open (slew 322/312/309 pins, worst 0.502 ns); ir open (tool rows, 2.497%/2.558%); estimates"

@@ -238,5 +238,31 @@ outline's row of the flow's own setup. Hold still passes, with less room at
 FF (+2.7 and +0.1 ps): the settled ECO passes buffer only what the
 extracted wires need. The slew rows stay, with the figures of these runs.
 
+The whole run ``top-signoff-7`` on ``top-route-19e`` is the first on the top
+whose timing audit ended: clocks (16 of 16 items), sdc (21 of 21),
+constrained (19 of 19) and the mutant check pass, and so do lock, size,
+structure, design, equiv, placement, grid, bench, rtl, macros, crossings,
+power, coverage, parasitics, corners, gatesim, routing and lvs. Its slack
+group fails only on the setup row that nothing fails under any more; ir and
+electrical stay open under their rows. Its audit took from 04:17 to about
+06:15, and its drc check, with four workers beside the audit, had reached
+about 430 of 821 windows by 06:45. drc ran to its end in a run of its own
+(``top-signoff-7a``, 4,772 s at ``-j 10``): 3 of 3 items pass, with 706,570
+markers in the 17 rules that stock blocks break too and none beyond them.
+levels passes alone (``top-signoff-7b``).
+
 Not run or not ended
 --------------------
+
+- The whole run was stopped by hand at 06:46 in its own drc (429 of 821
+  windows), to leave the machine to the checks of this record's landing, so
+  its exceptions, goals and record verdicts were not reached and it wrote no
+  report. The whole top run has still never ended.
+- On ``top-rev-route-14e``: routing, lvs, ir, drc and frozen were not run
+  again (routing and lvs passed on ``top-rev-route-12``).
+- Flat timing and the own IR sum were not run on these layouts.
+- CI was not run again on a clean clone for this flow. Both tops were
+  rebuilt by make from their floorplans in fresh folders, and their DEFs
+  equal those of ``top-route-19e`` and ``top-rev-route-14e`` byte for byte;
+  the layout equivalence (EQUIVALENT) and the scan shift through all 264
+  chains pass on ``top-route-19e``, and the pin check on the pair.
