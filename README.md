@@ -158,7 +158,7 @@ of the top, each built the same way. Last come the equivalence of each
 layout netlist with the RTL, a shift through every scan chain and the pin
 check of the two outlines. The route check fails on router violations,
 wiring faults, negative slack, unconstrained endpoints and unmatched
-constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME passed in 28 minutes (1,655 s) at commit db78ba1, and rebuilt `top-route-17` and `top-rev-route-12` with DEFs equal byte for byte to those of record; both layout netlists' equivalence, the scan shift through every chain and the pin check passed there. It was not run again on a clean clone for the flow of 84d093f; instead both tops were rebuilt by make from their floorplans in fresh folders, and their DEFs equal those of `top-route-19e` and `top-rev-route-14e` byte for byte, the route check passes on both with the current pending list, the pin check passes on the pair, and the layout equivalence and the scan shift pass on the base, which is where CI runs them.
+constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME passed in 28 minutes (1,698 s) at commit 5ad5f31, and rebuilt `top-route-19e` and `top-rev-route-14e` with DEFs equal byte for byte to those of record; both layout netlists' equivalence (EQUIVALENT), the scan shift through every chain and the pin check passed there.
 
 | Target | What it does |
 |---|---|
