@@ -98,3 +98,4 @@ top-signoff-8,2026-12-24,84d093f+work,rae_top,signoff,,,,,,,,"electrical on top-
 top-signoff-7a,2026-12-24,0ca198e,rae_top,signoff,,,,,,,,"drc alone on top-route-19e: 3 of 3 items pass, 821 of 4104 windows, 706570 markers in 17 rules that stock blocks break too, none beyond them; 4772 s at -j 10"
 top-signoff-7b,2026-12-24,0ca198e,rae_top,signoff,,,,,,,,"levels alone on top-route-19e: passes; goals cannot be judged without the other groups' figures (errors), faults N/A"
 top-signoff-7,2026-12-24,0ca198e,rae_top,signoff,122549,,5.4,,2.7,,,"whole run on top-route-19e, stopped by hand at 06:46 in its drc (429 of 821 windows, four workers) before its exceptions, goals and record verdicts: clocks 16/16, sdc 21/21, constrained 19/19, mutants, lvs 7/7, routing 6/6, gatesim 22/22, power, bench, coverage, rtl, equiv, crossings, grid, placement, macros, structure, design, size, corners, parasitics and lock pass; slack fails only on the stale setup row (setup SS +5.4, TT +133.4, FF +196.4 ps; hold FF +2.7 ps); electrical open (slew 322/312/309 pins, worst 0.502 ns); ir open (tool rows, 2.497%/2.558%); estimates"
+top-rev-signoff-4a,2026-12-24,257fd20,rae_top_rev,signoff,,,,,,,,"lvs and routing on top-rev-route-14e: lvs 7 of 7 and routing 6 of 6 pass; estimates"

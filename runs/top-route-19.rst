@@ -258,8 +258,8 @@ Not run or not ended
   windows), to leave the machine to the checks of this record's landing, so
   its exceptions, goals and record verdicts were not reached and it wrote no
   report. The whole top run has still never ended.
-- On ``top-rev-route-14e``: routing, lvs, ir, drc and frozen were not run
-  again (routing and lvs passed on ``top-rev-route-12``).
+- On ``top-rev-route-14e``: ir, drc and frozen were not run again; routing
+  (6 of 6) and lvs (7 of 7) pass (``top-rev-signoff-4a``).
 - Flat timing and the own IR sum were not run on these layouts.
 - CI on a clean clone at 5ad5f31 passed in 1,698 s and rebuilt
   ``top-route-19e`` and ``top-rev-route-14e`` with DEFs equal byte for byte;

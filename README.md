@@ -45,11 +45,11 @@ is a row of `runs/runs.csv`, with a record in `runs/`.
 | Clock tree, top | port registers within 30 ps of the mean at each corner; clock slew at TT at most 60 ps | the sign-off clock check passes, 16 of 16 items, in its first run to its end on the top; registers at 692 to 774 ps of insertion at SS in `top-route-8` (median 725, was 916); the tree is the stock builder's with the clock-gate skew, the designed trunk of the plan is not built | `top-signoff-7` (whole run on `top-route-19e`) | met |
 | Slew at the top | 320 ps | 322 / 312 / 309 pins over at SS / TT / FF, worst 0.50 ns: 202 landing-buffer inputs and 110 back-row slice inputs at the ends of straight runs over the front row, whose load is mostly coupling to the next runs; the flow reads these slews 1.44 to 1.80 times lower than sign-off; 237 in `top-route-17`, where the router sent some runs round the front row | `top-signoff-7` | missed, pending |
 | Port buffers | a buffer at every port that switches | every port buffered | `top-signoff-5` | met |
-| Router violations, wiring faults | none | 0 and 0 at the slice and both tops; the routing check passes on `top-route-19e` and passed on `top-rev-route-12` (not run on `top-rev-route-14e`) | `slice-route-3`, `top-route-19e`, `top-rev-route-14e`, `top-signoff-7`, `top-rev-signoff-3` | met |
-| DRC, LVS | no class of error beyond a stock block's | slice passes both; top DRC passes on `top-route-19e` (821 of 4,104 windows, no marker beyond the 17 stock rules, `top-signoff-7a`) as on `top-route-10`; top LVS passes on `top-route-19e` (`top-signoff-7`) and passed on `top-rev-route-12` (`top-rev-signoff-3a`, not run on `top-rev-route-14e`) | `slice-signoff-5`, `top-signoff-7`, `top-signoff-7a`, `top-rev-signoff-3a` | met at the slice and the base top; revised DRC and LVS open on its layout of record |
+| Router violations, wiring faults | none | 0 and 0 at the slice and both tops; the routing check passes on `top-route-19e` and on `top-rev-route-14e` (`top-rev-signoff-4a`) | `slice-route-3`, `top-route-19e`, `top-rev-route-14e`, `top-signoff-7`, `top-rev-signoff-3` | met |
+| DRC, LVS | no class of error beyond a stock block's | slice passes both; top DRC passes on `top-route-19e` (821 of 4,104 windows, no marker beyond the 17 stock rules, `top-signoff-7a`) as on `top-route-10`; top LVS passes on `top-route-19e` (`top-signoff-7`) and on `top-rev-route-14e` (`top-rev-signoff-4a`) | `slice-signoff-5`, `top-signoff-7`, `top-signoff-7a`, `top-rev-signoff-3a` | LVS met at every level; DRC met at the slice and the base top, not run on the revised outline's layout of record |
 | Static IR drop, top | 2% a rail | VDD 2.50%, VSS 2.56% on `top-route-19e` (`top-signoff-7`), as on `top-route-17` and `top-route-10`, at the slices' centres (7.53% and 7.34% in `top-route-8`). Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver reads 1.04% and 0.87% for this grid. The own IR sum stands in (see Own analysis) | `top-signoff-7` (on `top-route-19e`), `runs/top-route-10.rst` | tool: pending |
 | Power, top | reported | passes on `top-route-19e` (`top-signoff-7`; 980.4 mW on `top-route-17`, `top-signoff-5c`); each slice counts with the 155.6 mW of its own run | `top-signoff-7`, `top-signoff-5c` | met |
-| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS +1.8 ps, TT +119.6 ps, FF hold +0.1 ps, both modes (-1.9 ps on 1 endpoint in `top-rev-route-12`); 387 slew pins (269 before), 38 of them in the CSR block under the shrunken north band; routing, LVS and IR not run again on `top-rev-route-14e` (clean on `top-rev-route-12`; IR 2.47% and 2.56% on `top-rev-route-7`, `tool:` rows); the [frozen] logic check finds about 22,500 changes, since the flow rebuilds logic in each outline | `top-rev-signoff-4` (groups on `top-rev-route-14e`), `top-rev-signoff-3`, `top-rev-signoff-2` | missed, pending |
+| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS +1.8 ps, TT +119.6 ps, FF hold +0.1 ps, both modes (-1.9 ps on 1 endpoint in `top-rev-route-12`); 387 slew pins (269 before), 38 of them in the CSR block under the shrunken north band; routing and LVS pass on `top-rev-route-14e` (`top-rev-signoff-4a`); IR not run again (2.47% and 2.56% on `top-rev-route-7`, `tool:` rows); the [frozen] logic check finds about 22,500 changes, since the flow rebuilds logic in each outline | `top-rev-signoff-4` (groups on `top-rev-route-14e`), `top-rev-signoff-3`, `top-rev-signoff-2` | missed, pending |
 | Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-19e` and `top-rev-route-14e` | met |
 | SLVT share | at most 25% of cells | slice 0.00%, top 2.96% (`top-route-19e`), revised top 4.04% (`top-rev-route-14e`) | flow's Vt report | met |
 | Slice utilization | 62% at floorplan | 69.9% routed, before fill | metrics, `slice-route-3` | as planned |
