@@ -140,6 +140,31 @@ foreach {check side} {setup max hold min} {
     puts $summary [format "%s_crossing_tns_ps %.${digits}f" $check $crossing_total]
     puts $summary "${check}_crossing_failing $crossing_failing"
 
+    # Register to register, ports aside: the paths inside each level and
+    # across the slice boundary. Port paths count from the port budgets'
+    # reference register, which the SDC picks at the mean arrival over every
+    # register it sees; the flat design holds the slices' registers too, so
+    # that reference is not the one that the top's own timing uses.
+    set registers [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+        -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $registers]} {
+        puts stderr "flat timing: no $check path runs from register to register"
+        exit 3
+    }
+    set register_worst [sta::time_sta_ui [[lindex $registers 0] slack]]
+    set register_failing [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+        -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+    set register_total 0.0
+    foreach path_end $register_failing {
+        set register_total [expr {$register_total + [sta::time_sta_ui [$path_end slack]]}]
+    }
+    puts $summary [format "%s_register_worst_ps %.${digits}f" $check $register_worst]
+    puts $summary [format "%s_register_tns_ps %.${digits}f" $check $register_total]
+    puts $summary "${check}_register_failing [llength $register_failing]"
+    report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay $side \
+        -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits $digits \
+        > $out_dir/${check}_register_paths.rpt
+
     report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
         -fields {slew capacitance fanout} -digits $digits > $out_dir/${check}_paths.rpt
     report_checks -through $boundary -path_delay $side -group_path_count 20 -endpoint_path_count 1 \

@@ -15,6 +15,8 @@ KEYS = {
     "hold_wns_ps": float, "hold_worst_ps": float, "hold_tns_ps": float,
     "hold_crossing_endpoints": int, "hold_crossing_worst_ps": float,
     "hold_crossing_tns_ps": float, "hold_crossing_failing": int,
+    "setup_register_worst_ps": float, "setup_register_tns_ps": float, "setup_register_failing": int,
+    "hold_register_worst_ps": float, "hold_register_tns_ps": float, "hold_register_failing": int,
 }
 CLOCK_COLUMNS = ["mode", "corner", "clock", "group", "registers", "min_ps", "mean_ps", "max_ps", "skew_ps", "off_mean_ps"]
 CORE_GROUPS = ["top ports", "top at slice ports"] + [f"u_slice{k}" for k in range(6)] + ["all port registers"]
@@ -49,7 +51,7 @@ def read_session(path, mode, corner):
     if figures["complete"] != 1:
         raise SummaryError(f"{path}: the session did not complete")
     for check in ("setup", "hold"):
-        for key in (f"{check}_worst_ps", f"{check}_crossing_worst_ps"):
+        for key in (f"{check}_worst_ps", f"{check}_crossing_worst_ps", f"{check}_register_worst_ps"):
             if figures[key] > LARGEST_SLACK_PS:
                 raise SummaryError(f"{path}: {key} of {figures[key]} ps, so no path was timed")
         if figures[f"{check}_crossing_endpoints"] <= 0:
@@ -133,7 +135,8 @@ def clock_lines(base):
 
 def slack_lines(base):
     lines = [f"{'mode':6} {'corner':6} {'check':5} {'WNS ps':>9} {'TNS ps':>11} "
-             f"{'crossing worst ps':>18} {'crossing TNS ps':>16} {'failing crossing':>17}"]
+             f"{'crossing worst ps':>18} {'crossing TNS ps':>16} {'failing crossing':>17} "
+             f"{'register worst ps':>18} {'register TNS ps':>16} {'failing register':>17}"]
     failures = 0
     findings = {}
     for mode, corner in SESSIONS:
@@ -143,12 +146,15 @@ def slack_lines(base):
         for check in ("setup", "hold"):
             worst = figures[f"{check}_worst_ps"]
             crossing = figures[f"{check}_crossing_worst_ps"]
-            failed = worst < 0 or crossing < 0
+            failed = worst < 0 or crossing < 0 or figures[f"{check}_register_worst_ps"] < 0
             failures += failed
             lines.append(f"{mode:6} {corner:6} {check:5} {figures[f'{check}_wns_ps']:9.2f} "
                          f"{figures[f'{check}_tns_ps']:11.2f} {crossing:18.2f} "
                          f"{figures[f'{check}_crossing_tns_ps']:16.2f} "
-                         f"{figures[f'{check}_crossing_failing']:17d}  {'FAIL' if failed else 'PASS'}")
+                         f"{figures[f'{check}_crossing_failing']:17d} "
+                         f"{figures[f'{check}_register_worst_ps']:18.2f} "
+                         f"{figures[f'{check}_register_tns_ps']:16.2f} "
+                         f"{figures[f'{check}_register_failing']:17d}  {'FAIL' if failed else 'PASS'}")
     for (mode, corner), (gaps, unread) in findings.items():
         failures += bool(gaps)
         detail = f"{len(gaps)}, first {gaps[0]}" if gaps else "none"

@@ -10,18 +10,22 @@ UNREAD = "Warning: There are 2 unconstrained endpoints.\n  ahb_htrans[0]\n  ahb_
 
 
 def write_sessions(base, setup=25.0, hold=4.0, crossing_setup=120.0, drop=None, check_setup=UNREAD,
-                   groups=GROUPS):
+                   groups=GROUPS, register_hold=6.0):
     for mode, corner in SESSIONS:
         folder = base / f"{mode}_{corner}"
         folder.mkdir(parents=True)
         figures = {"mode": mode, "corner": corner, "boundary_pins": 6330}
-        for check, worst, crossing in (("setup", setup, crossing_setup), ("hold", hold, 9.0)):
+        for check, worst, crossing, register in (("setup", setup, crossing_setup, 40.0),
+                                                 ("hold", hold, 9.0, register_hold)):
             figures.update({
                 f"{check}_wns_ps": f"{min(worst, 0.0):.2f}", f"{check}_worst_ps": f"{worst:.2f}",
                 f"{check}_tns_ps": f"{min(worst, 0.0):.2f}", f"{check}_crossing_endpoints": 4000,
                 f"{check}_crossing_worst_ps": f"{crossing:.2f}",
                 f"{check}_crossing_tns_ps": f"{min(crossing, 0.0):.2f}",
                 f"{check}_crossing_failing": int(crossing < 0),
+                f"{check}_register_worst_ps": f"{register:.2f}",
+                f"{check}_register_tns_ps": f"{min(register, 0.0):.2f}",
+                f"{check}_register_failing": int(register < 0),
             })
         figures["complete"] = 1
         if drop:
@@ -55,6 +59,20 @@ def test_negative_setup_fails(tmp_path):
     result = run_summary(tmp_path)
     assert result.returncode == 1
     assert "flat timing: 4 failed" in result.stdout
+
+
+def test_negative_register_slack_fails(tmp_path):
+    write_sessions(tmp_path, register_hold=-2.5)
+    result = run_summary(tmp_path)
+    assert result.returncode == 1
+    assert "FAIL" in (tmp_path / "summary.txt").read_text()
+
+
+def test_missing_register_figure_fails(tmp_path):
+    write_sessions(tmp_path, drop="hold_register_worst_ps")
+    result = run_summary(tmp_path)
+    assert result.returncode == 1
+    assert "lacks hold_register_worst_ps" in (tmp_path / "summary.txt").read_text()
 
 
 def test_negative_crossing_slack_fails(tmp_path):
