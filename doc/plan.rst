@@ -745,10 +745,24 @@ view, and are estimates.
 Memory buses
 ~~~~~~~~~~~~
 
-Each slice has its memory pins in a window of about 65 um centred on its south
-edge, in the interleaved order, with record pins on one side and reply and
-control pins on the other. The requirements, section 5 (Risks), name the
-crossing of the back-row buses as the main routing risk.
+Each slice has its memory pins in a window of about 144 um on its south edge,
+four M5 tracks (three M7 tracks) a pin, in the interleaved order with the
+data handshakes in the middle, and record pins west and reply and control
+pins east of it at three M5 tracks a pin; the whole row of 968 pins spans
+9 to 214 um of the slice's 222 um. The requirements, section 5 (Risks), name
+the crossing of the back-row buses as the main routing risk.
+
+The window was first about 65 um wide at two M5 tracks a pin. Every
+back-row pin ends a run of about 220 um over the front-row slice, where no
+repeater can stand, and with the pins 1.5 M7 tracks apart the runs lay on
+neighbouring tracks: three quarters of a run's load was coupling to the
+next run, and 322 run ends broke the 320 ps slew limit at sign-off
+(``top-signoff-7``). Spread over the edge, the runs keep a free track
+beside them more often, and 62 ends remained over the limit
+(``top-route-20``). The handshakes moved to the middle of the window with
+it: ``mem_wready`` and ``mem_rvalid`` enable every data register of their
+channel, and from the east end of the wider window the slice missed setup
+by 6.8 ps.
 
 - A back-row bus runs straight south on M7 over the front-row slice, which
   routes only up to M6, and makes its westward shift of about half a window in
@@ -758,9 +772,9 @@ crossing of the back-row buses as the main routing risk.
 - The unpack broadcasts the records along the band to the staging queues.
 
 The bus shift is not made in the horizontal channel. A slice's memory port of
-about 640 wires (the fixed burst fields stay at the top) in a 65 um window is
-9.8 wires per um, so a shift of half a window puts about 320 wires through one
-cut across the channel. A 10 um channel has about 208 M4 and 156 M6 tracks,
+about 640 wires (the fixed burst fields stay at the top) in the first 65 um
+window was 9.8 wires per um, so a shift of half a window put about 320 wires
+through one cut across the channel. A 10 um channel has about 208 M4 and 156 M6 tracks,
 364 in all, so the shift would fill it to 88% before power, clock and the
 channel's own signals, and the revised outline leaves under 10 um.
 

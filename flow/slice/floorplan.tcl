@@ -194,7 +194,7 @@ proc strap_spans {layer_name} {
     return $spans
 }
 
-proc place_south {pins start pitch_tracks} {
+proc place_south {pins start pitch_tracks {dry 0}} {
     global dbu strap_keepout
     set track 0.048
     set x [expr {0.012 + ceil(($start - 0.012) / $track) * $track}]
@@ -212,7 +212,9 @@ proc place_south {pins start pitch_tracks} {
             if {!$blocked} break
             set x [expr {$x + $track}]
         }
-        place_pin -pin_name $pin -layer M5 -location [list $x 0.1] -pin_size {0.024 0.2} -force_to_die_boundary
+        if {!$dry} {
+            place_pin -pin_name $pin -layer M5 -location [list $x 0.1] -pin_size {0.024 0.2} -force_to_die_boundary
+        }
         set x [expr {$x + $pitch_tracks * $track}]
     }
     return $x
@@ -240,7 +242,7 @@ proc bits {name low high} {
 set strap_keepout [strap_spans M5]
 
 # memory port, interleaved by byte lane, with the address channels at the
-# west end and the responses at the east end
+# west end and the data handshakes and responses in the middle
 set memory_pins {}
 foreach channel_name {ar aw} {
     lappend memory_pins mem_${channel_name}valid mem_${channel_name}ready
@@ -249,28 +251,50 @@ foreach channel_name {ar aw} {
     }
 }
 for {set lane 0} {$lane < 32} {incr lane} {
+    # The data handshakes sit in the middle of the lanes: mem_wready and
+    # mem_rvalid enable every data register of their channel, across the
+    # whole window.
+    if {$lane == 16} {
+        lappend memory_pins mem_rvalid mem_rready mem_rlast {*}[bits mem_rid 0 3] {*}[bits mem_rresp 0 1]
+        lappend memory_pins mem_wvalid mem_wready mem_wlast
+        lappend memory_pins mem_bvalid mem_bready {*}[bits mem_bid 0 3] {*}[bits mem_bresp 0 1]
+    }
     lappend memory_pins {*}[bits mem_rdata [expr {8 * $lane}] [expr {8 * $lane + 7}]]
     lappend memory_pins {*}[bits mem_wdata [expr {8 * $lane}] [expr {8 * $lane + 7}]]
 }
-lappend memory_pins mem_rvalid mem_rready mem_rlast {*}[bits mem_rid 0 3] {*}[bits mem_rresp 0 1]
-lappend memory_pins mem_wvalid mem_wready mem_wlast
-lappend memory_pins mem_bvalid mem_bready {*}[bits mem_bid 0 3] {*}[bits mem_bresp 0 1]
 
-# The window holds the port at two tracks a pin, less the straps it steps over.
-set window_start [expr {$die_width / 2 - 0.096 * [llength $memory_pins] / 2 - 2.5}]
-set window_end [place_south $memory_pins $window_start 2]
-puts [format "floorplan: memory window %.1f to %.1f um, %d pins" $window_start $window_end [llength $memory_pins]]
-
-# records west of the window, ending 4 um short of it
+# records west of the window, gather, done, counters and configuration east
 set record_pins [list in_credit {*}[bits in_valid 0 1] {*}[bits in_entry 0 231]]
-set record_start [expr {$window_start - 4.0 - 0.144 * [llength $record_pins] * 1.06}]
-place_south $record_pins $record_start 3
-
-# gather, done, counters and configuration east of the window
 set east_pins [list gather_valid {*}[bits gather_addr 0 8] gather_rvalid {*}[bits gather_rdata 0 63] \
     done_valid {*}[bits done_batch 0 3] stat_line_read stat_line_write stat_mem_error \
     {*}[bits cfg_arcache 0 3] {*}[bits cfg_awcache 0 3] {*}[bits cfg_arprot 0 2] {*}[bits cfg_awprot 0 2]]
-place_south $east_pins [expr {$window_end + 4.0}] 3
+
+# In a back-row slice every south pin ends a run of about 220 um over the
+# front-row slice on M7, where the top can place no repeater. With the memory
+# window at two M5 tracks a pin (1.5 M7 tracks) and the rest at three, the
+# runs lay on neighbouring M7 tracks over 132 um of the edge, three quarters
+# of their load was coupling to the next run, and 322 of their ends broke the
+# slew limit at the top (top-signoff-7). The pins now fill the edge: the
+# memory window at four M5 tracks a pin (three M7 tracks), the records and
+# the east group at three, with 2 um between the groups, the whole row
+# centred, so that each run can keep free tracks beside it.
+set group_gap 2.0
+set edge_margin 2.0
+set span_end [place_south $record_pins 0.0 3 1]
+set span_end [place_south $memory_pins [expr {$span_end + $group_gap}] 4 1]
+set span_end [place_south $east_pins [expr {$span_end + $group_gap}] 3 1]
+set row_start [expr {($die_width - $span_end) / 2}]
+if {$row_start < $edge_margin} {
+    error "floorplan: the south pins need [format %.1f $span_end] um, more than the edge gives"
+}
+set window_start [expr {[place_south $record_pins $row_start 3] + $group_gap}]
+set window_end [place_south $memory_pins $window_start 4]
+set east_end [place_south $east_pins [expr {$window_end + $group_gap}] 3]
+if {$east_end > $die_width - $edge_margin} {
+    error "floorplan: the south pins end at [format %.1f $east_end] um, past the edge's margin"
+}
+puts [format "floorplan: south pins %.1f to %.1f um, memory window %.1f to %.1f um, %d pins" \
+    $row_start $east_end $window_start $window_end [llength $memory_pins]]
 
 # clock, reset and scan on the west edge, level with the gap between the
 # bucket store and the line buffers, with the clock in the middle and chain 0
