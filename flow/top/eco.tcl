@@ -138,17 +138,27 @@ puts "setup ECO: $resized buffers resized"
 # HOLD ECO
 # Sign-off read FF hold 5 ps below the flow on top-route-6 (-1.3 against
 # +3.9 ps), at scan inputs and at two AHB inputs. Every endpoint under 8 ps
-# of hold at FF whose setup has 100 ps to spare gets a buffer at its pin,
-# for up to three passes.
+# of hold at FF whose setup has 65 ps to spare gets buffers at its pin,
+# for up to four passes.
 # Ends launched at an input port get a wider margin: on the tree of
 # top-route-8 sign-off read -0.4 ps of FF hold from rpl_tready, where the
 # flow read over 8 ps, since the port's budget counts from the mean arrival
 # at the port registers, which the two time with different clock figures.
 set hold_margin 8.0
 set port_hold_margin 15.0
-set setup_spare 100.0
+# A chain leaves its end 40 ps of setup, at 25 ps a buffer at SS, so one
+# buffer needs 65 ps of setup. At 100 ps the pass skipped
+# u_mem_port3.u_ar.skid_valid (83 ps of setup), which missed hold by 0.5 ps
+# at sign-off on top-route-20b.
+set setup_spare 65.0
+# One buffer a pass left ends that lacked more than one buffer's delay
+# short after three passes (u_mem_port4.u_w scan inputs, -19.6 ps in
+# top-route-20): each end now takes a chain as long as its shortfall needs,
+# at the 10 ps that a BUFx2 gives at FF, up to four a pass.
+set buffer_delay 10.0
+set chain_limit 4
 set added 0
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 4} {incr pass} {
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $port_hold_margin \
       -group_path_count 100000 -endpoint_path_count 1] {
@@ -157,31 +167,37 @@ for {set pass 0} {$pass < 3} {incr pass} {
       continue
     }
     set pin [get_property $path_end endpoint]
-    if {[sta::sta_to_db_pin $pin] eq "NULL" || [get_property $pin slack_max] < $setup_spare} {
+    set setup_slack [get_property $pin slack_max]
+    if {[sta::sta_to_db_pin $pin] eq "NULL" || $setup_slack < $setup_spare} {
       continue
     }
-    lappend pins $pin
+    set margin [expr {$from_port ? $port_hold_margin : $hold_margin}]
+    set short [expr {$margin - [get_property $path_end slack]}]
+    set count [expr {min($chain_limit, int(ceil($short / $buffer_delay)), int(($setup_slack - 40.0) / 25.0))}]
+    lappend pins $pin [expr {max(1, $count)}]
   }
   if {![llength $pins]} {
     break
   }
-  foreach pin $pins {
+  foreach {pin count} $pins {
     set iterm [sta::sta_to_db_pin $pin]
     set box [[$iterm getInst] getBBox]
-    set made [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-      -buffer_name eco_hold -net_name eco_hold_net]
-    set buffer [sta::sta_to_db_inst $made]
-    dict set movable [$buffer getName] 1
-    foreach buffer_iterm [$buffer getITerms] {
-      set net [$buffer_iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] 1
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set made [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name eco_hold -net_name eco_hold_net]
+      set buffer [sta::sta_to_db_inst $made]
+      dict set movable [$buffer getName] 1
+      foreach buffer_iterm [$buffer getITerms] {
+        set net [$buffer_iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set touched [$net getName] 1
+        }
       }
+      incr added
     }
-    incr added
   }
-  puts "hold ECO pass $pass: [llength $pins] endpoints buffered"
+  puts "hold ECO pass $pass: [expr {[llength $pins] / 2}] endpoints buffered"
   settle
 }
 puts "hold ECO: $added buffers"
