@@ -338,11 +338,12 @@ by the current floorplan scripts.
 What the strip cost
 ~~~~~~~~~~~~~~~~~~~
 
-Both outlines built by the same scripts at commit 84d093f (``top-route-19e``
-and ``top-rev-route-14e``), timed by the sign-off command's groups
-(``top-signoff-7`` and ``top-rev-signoff-4``); IR from the last runs that
-measured it (``top-signoff-7`` on ``top-route-19e``, ``top-rev-signoff-2``
-on ``top-rev-route-7``, the same grid). Estimates: the SRAMs have typical
+Both outlines built by the same scripts at commit 9c109a6 (``top-route-20d``
+and ``top-rev-route-15b``), on the slice with its south pins spread over
+its edge, timed by the sign-off command's groups (``top-signoff-12`` and
+``top-rev-signoff-6``); IR from the last runs that measured it
+(``top-signoff-9`` on ``top-route-19e``, ``top-rev-signoff-2`` on
+``top-rev-route-7``, the same grid). Estimates: the SRAMs have typical
 views only.
 
 .. list-table::
@@ -355,22 +356,22 @@ views only.
      - 12.96 um, 10 um of rows (receivers, repeaters)
      - 8.64 um, none
    * - Setup, func, SS / TT / FF
-     - +5.4 / +133.4 / +196.4 ps
-     - +1.8 / +119.6 / +184.0 ps
+     - +7.4 / +126.8 / +188.7 ps
+     - -25.1 / +122.0 / +183.7 ps
    * - Setup, shift, SS / TT / FF
-     - +4,041.4 / +4,739.6 / +5,165.1 ps
-     - +3,903.8 / +4,725.8 / +5,191.5 ps
+     - +2,579.3 / +3,998.9 / +4,742.4 ps
+     - +2,681.3 / +4,062.8 / +4,692.3 ps
    * - Hold, both modes, SS / TT / FF
-     - +13.8 / +11.6 / +2.7 ps
-     - +16.9 / +11.5 / +0.1 ps
+     - +15.7 / +11.3 / +4.6 ps
+     - +12.7 / +11.1 / +2.9 ps
    * - Slew pins over 320 ps, SS
-     - 322
-     - 387
+     - 62
+     - 110
    * - Global-route wire length (the flow's route stage)
-     - 3,352,626 um
-     - 3,348,078 um
+     - 3,264,399 um
+     - 3,202,019 um
    * - Global-route overflow (the flow's route stage)
-     - 369 edges
+     - 411 edges
      - 423 edges
    * - IR drop at the slices' centres, VDD / VSS
      - 2.50% / 2.56%
@@ -378,12 +379,13 @@ views only.
 
 The revised outline loses the horizontal channel's rows, so its back-row
 outputs have their receivers in the band, and its CSR block sits under a
-shrunken north band (38 of its slew pins). Both outlines now meet setup and
-hold at every corner. The revised outline's timing came out a few
-picoseconds below the base's at SS and FF; the flow's repair moves by that
-much on small changes (a wider margin of the setup ECO took the revised
-outline's flow setup from -0.42 to -4.95 ps, ``top-rev-route-13``), so we
-read only the slew pins as a cost of the outline.
+shrunken north band (30 of its slew pins). Its setup misses by 25.1 ps on
+one configuration wire from the south band to the north-east slice, which
+the flow reads at +7.0 ps; on the layouts before the slice's pins were
+spread (``top-route-19e`` and ``top-rev-route-14e``) both outlines met setup,
+at +5.4 and +1.8 ps. The flow's repair moves by a few picoseconds on small
+changes, so the slew pins and the CSR block are the costs of the outline
+that these runs show plainly; the setup miss may be one too.
 
 Pins
 ----

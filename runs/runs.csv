@@ -99,3 +99,20 @@ top-signoff-7a,2026-12-24,0ca198e,rae_top,signoff,,,,,,,,"drc alone on top-route
 top-signoff-7b,2026-12-24,0ca198e,rae_top,signoff,,,,,,,,"levels alone on top-route-19e: passes; goals cannot be judged without the other groups' figures (errors), faults N/A"
 top-signoff-7,2026-12-24,0ca198e,rae_top,signoff,122549,,5.4,,2.7,,,"whole run on top-route-19e, stopped by hand at 06:46 in its drc (429 of 821 windows, four workers) before its exceptions, goals and record verdicts: clocks 16/16, sdc 21/21, constrained 19/19, mutants, lvs 7/7, routing 6/6, gatesim 22/22, power, bench, coverage, rtl, equiv, crossings, grid, placement, macros, structure, design, size, corners, parasitics and lock pass; slack fails only on the stale setup row (setup SS +5.4, TT +133.4, FF +196.4 ps; hold FF +2.7 ps); electrical open (slew 322/312/309 pins, worst 0.502 ns); ir open (tool rows, 2.497%/2.558%); estimates"
 top-rev-signoff-4a,2026-12-24,257fd20,rae_top_rev,signoff,,,,,,,,"lvs and routing on top-rev-route-14e: lvs 7 of 7 and routing 6 of 6 pass; estimates"
+slice-route-4,2026-12-24,e7906c4,rae_slice,final,,,0.00,0.00,4.03,,0,"south pins over the whole edge (memory window four M5 tracks a pin, handshakes in its middle); flow setup met, hold +4.03 ps; first try with the handshakes at the east end missed by 6.82 ps (mem_wready); estimates"
+slice-signoff-6,2026-12-24,e7906c4,rae_slice,signoff,,,9.4,,2.3,,,"slack and electrical on slice-route-4: 36 of 36 and 13 of 13 pass; estimates"
+slice-signoff-7,2026-12-24,e7906c4,rae_slice,signoff,,,9.4,,2.3,,,"whole run on slice-route-4 in a separate work tree, --record: SIGNOFF PASS, 27 passed; lock N/A there (passes on the checkout); estimates"
+top-route-20,2026-12-24,e7906c4,rae_top,final,,,0.00,0.00,-19.64,411,0,"make from clean on the spread slice pins; flow hold -19.6 ps on u_mem_port4.u_w scan inputs; estimates"
+top-route-20n,2026-12-24,e7906c4+work,rae_top,route,,,-255.04,,,13177,,"trial: double width and spacing on M7 for every run before routing; stopped at detailed route"
+top-route-20b,2026-12-24,e7906c4+work,rae_top,final,,,0.00,0.00,-0.68,411,0,"ECO from top-route-20's routed database with hold chains; estimates"
+top-route-20c,2026-12-24,e7906c4+work,rae_top,final,,,0.00,0.00,-14.32,411,0,"trial: wider rule as an ECO on 248 runs over 175 ps; default width kept (TAPER), a clock net moved, capture clock of u_mem_port2.u_w 150 ps late; dropped"
+top-route-20d,2026-12-24,9c109a6,rae_top,final,,,0.00,0.00,3.64,411,0,"ECO from top-route-20's routed database with hold chains and a 65 ps setup spare; layout of record; estimates"
+top-rev-route-15,2026-12-24,e7906c4+work,rae_top_rev,final,,,0.00,0.00,7.08,423,0,"revised outline on the spread slice pins, hold chains with the 100 ps spare; estimates"
+top-rev-route-15b,2026-12-24,9c109a6,rae_top_rev,final,,,0.00,0.00,7.08,423,0,"ECO from top-rev-route-15's routed database with the 65 ps spare; revised layout of record; estimates"
+top-signoff-9,2026-12-24,a7501c3,rae_top,signoff,,,5.4,,2.7,,,"whole run on top-route-19e to its end (8495 s at -j 10): SIGNOFF FAIL, 26 passed; record fails on stale figures in runs/signoff.csv; ir (tool rows 2.497%/2.558%), electrical (slew 322) and goals (2574) open; drc 3/3, lvs 7/7, exceptions, clocks, constrained, sdc, slack 42/42 pass; estimates"
+top-signoff-10,2026-12-24,e7906c4,rae_top,signoff,,,7.0,,-20.2,,,"slack and electrical on top-route-20: slew 62/60/58 pins, worst 0.399 ns; hold -20.2 ps at FF on 13 endpoints; estimates"
+top-signoff-11,2026-12-24,e7906c4+work,rae_top,signoff,,,5.9,,-0.5,,,"slack and electrical on top-route-20b: hold -0.5 ps at mem3_arready to u_mem_port3.u_ar.skid_valid; slew 62; estimates"
+top-signoff-12,2026-12-24,9c109a6,rae_top,signoff,,,7.4,,4.6,,,"slack and electrical on top-route-20d: slack 42 of 42 pass; slew 62/60/58 pins, worst 0.399 ns; estimates"
+top-rev-signoff-5,2026-12-24,e7906c4+work,rae_top_rev,signoff,,,-25.1,,1.9,,,"slack and electrical on top-rev-route-15: setup -25.1 ps (cfg_awprot[1] to u_slice4); slew 110/107/107, worst 0.790 ns; estimates"
+top-rev-signoff-6,2026-12-24,9c109a6,rae_top_rev,signoff,,,-25.1,,2.9,,,"slack and electrical on top-rev-route-15b: setup -25.1 ps on 2 endpoints, hold +2.9 ps; slew 110/107/107, worst 0.790 ns; estimates"
+flat-20b,2026-12-24,9e90891,rae_top,flat,,,5.72,,4.03,,,"own flat timing on top-route-20b: register and crossing paths pass at SS and FF in both modes; input-port paths -18.35 ps of FF hold against the flat reference register; estimates"

@@ -12,15 +12,18 @@ slice `rae_slice`, with 108 SRAM macros.
 
 ![Routed top level: six slices in two rows, south band with the port logic](doc/images/rae_top_routed.png)
 
-The picture is the routed and filled top of run `top-route-19e`, drawn by
+The picture is the routed and filled top of run `top-route-20d`, drawn by
 `flow/top/picture.tcl` in `make final-top`. The design is **not signed
-off** as a whole. The slice passes its whole sign-off run (`slice-signoff-5`,
-SIGNOFF PASS, on this machine's rebuild of its files). The top and its
-revised outline now meet setup and hold at every corner in both modes, but
-do not pass: slew on the long runs between the back row and the band, IR
-drop at the slices' centres (a modelling limit of the sign-off command, see
-below), the revised outline's frozen logic and the sustained workload still
-miss, each with its figure and cause in `signoff/pending`. Release 1.0 has
+off** as a whole. The slice passes its whole sign-off run (`slice-signoff-7`,
+SIGNOFF PASS). The top meets setup and hold at every corner in both modes
+(`top-signoff-12`); its revised outline meets hold and misses setup by
+25.1 ps on two endpoints of one configuration net. Neither passes: slew on
+the long runs between the back row and the band, IR drop at the slices'
+centres (a modelling limit of the sign-off command, see below), the
+revised outline's setup and frozen logic and the sustained workload still
+miss, each with its figure and cause in `signoff/pending`. The first whole
+top run to reach its end (`top-signoff-9`, on the earlier layout
+`top-route-19e`) passed 26 checks and failed only its record of figures. Release 1.0 has
 not been cut, since its bar is SIGNOFF PASS at every level and outline. The
 RTL is frozen at commit d484806 (see the RTL freeze section of
 `doc/plan.rst`); the bench has grown since, the RTL has not.
@@ -28,29 +31,30 @@ RTL is frozen at commit d484806 (see the RTL freeze section of
 ## Targets and results
 
 Layout figures come from `make` runs at the pinned thread counts (slice 6,
-top 4): the slice `slice-route-3` (its files unchanged since 18b45f4, and
-rebuilt the same by CI on a clean clone at 47bdda6), the top `top-route-19e`
-and the revised outline `top-rev-route-14e`, both built by the scripts of
-commit 84d093f (records in `runs/top-route-19.rst`). Sign-off
+top 4): the slice `slice-route-4`, the top `top-route-20d` and the revised
+outline `top-rev-route-15b`, built by the scripts of commit 9c109a6
+(records in `runs/top-route-20.rst`; the rows that name `top-route-19e`,
+`top-rev-route-14e` or `slice-route-3` are from the layouts before the
+slice's south pins were spread, `runs/top-route-19.rst`). Sign-off
 figures come from the runs named in each row. The SRAMs have typical-only
 views, so every slack, power and IR figure below is an estimate. Each run
 is a row of `runs/runs.csv`, with a record in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup at SS +5.5 ps, hold at FF +3.5 ps, 155.58 mW | `slice-signoff-5` (whole run on this machine's rebuild of `slice-route-3`; `slice-signoff-4` before) | met |
-| Core clock, setup at SS 0.63 V 100 C, top | 952 ps | +5.4 ps in mode func, +4,041 ps in shift; -7.8 ps on 3 endpoints in `top-route-17`, where the flow picked the port budgets' reference register before its parasitics were read | `top-signoff-7` (whole run on `top-route-19e`) | met |
-| Core clock, setup at TT, top | 952 ps | +133.4 ps | `top-signoff-7` | met |
-| Hold at FF, top | 8 ps uncertainty | +2.7 ps in both modes (+13.8 at SS, +11.6 at TT) | `top-signoff-7` | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup at SS +9.4 ps, hold at FF +2.3 ps, 155.74 mW; the run stood in a separate work tree, where the lock had nothing to compare, and the lock check passes on the checkout | `slice-signoff-7` (whole run on `slice-route-4`; `slice-signoff-5` on `slice-route-3` before) | met |
+| Core clock, setup at SS 0.63 V 100 C, top | 952 ps | +7.4 ps in mode func, +2,579 ps in shift (+5.4 ps on `top-route-19e`, `top-signoff-9`) | `top-signoff-12` (slack group on `top-route-20d`) | met |
+| Core clock, setup at TT, top | 952 ps | +126.8 ps | `top-signoff-12` | met |
+| Hold at FF, top | 8 ps uncertainty | +4.6 ps in both modes (+15.7 at SS, +11.3 at TT); -20.2 ps in `top-route-20` before the ECO's hold chains | `top-signoff-12` | met |
 | Clock tree, top | port registers within 30 ps of the mean at each corner; clock slew at TT at most 60 ps | the sign-off clock check passes, 16 of 16 items, in its first run to its end on the top; registers at 692 to 774 ps of insertion at SS in `top-route-8` (median 725, was 916); the tree is the stock builder's with the clock-gate skew, the designed trunk of the plan is not built | `top-signoff-7` (whole run on `top-route-19e`) | met |
-| Slew at the top | 320 ps | 322 / 312 / 309 pins over at SS / TT / FF, worst 0.50 ns: 202 landing-buffer inputs and 110 back-row slice inputs at the ends of straight runs over the front row, whose load is mostly coupling to the next runs; the flow reads these slews 1.44 to 1.80 times lower than sign-off; 237 in `top-route-17`, where the router sent some runs round the front row | `top-signoff-7` | missed, pending |
+| Slew at the top | 320 ps | 62 / 60 / 58 pins over at SS / TT / FF, worst 0.399 ns, all at the ends of the runs over the front row where a neighbouring run still lies one or two M7 tracks away; 322 (worst 0.502 ns) in `top-route-19e`, before the slice's south pins were spread over its edge; the flow reads these slews 1.05 to 1.76 times lower than sign-off | `top-signoff-12` | missed, pending |
 | Port buffers | a buffer at every port that switches | every port buffered | `top-signoff-5` | met |
-| Router violations, wiring faults | none | 0 and 0 at the slice and both tops; the routing check passes on `top-route-19e` and on `top-rev-route-14e` (`top-rev-signoff-4a`) | `slice-route-3`, `top-route-19e`, `top-rev-route-14e`, `top-signoff-7`, `top-rev-signoff-3` | met |
-| DRC, LVS | no class of error beyond a stock block's | slice passes both; top DRC passes on `top-route-19e` (821 of 4,104 windows, no marker beyond the 17 stock rules, `top-signoff-7a`) as on `top-route-10`; top LVS passes on `top-route-19e` (`top-signoff-7`) and on `top-rev-route-14e` (`top-rev-signoff-4a`) | `slice-signoff-5`, `top-signoff-7`, `top-signoff-7a`, `top-rev-signoff-3a` | LVS met at every level; DRC met at the slice and the base top, not run on the revised outline's layout of record |
-| Static IR drop, top | 2% a rail | VDD 2.50%, VSS 2.56% on `top-route-19e` (`top-signoff-7`), as on `top-route-17` and `top-route-10`, at the slices' centres (7.53% and 7.34% in `top-route-8`). Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver reads 1.04% and 0.87% for this grid. The own IR sum stands in (see Own analysis) | `top-signoff-7` (on `top-route-19e`), `runs/top-route-10.rst` | tool: pending |
-| Power, top | reported | passes on `top-route-19e` (`top-signoff-7`; 980.4 mW on `top-route-17`, `top-signoff-5c`); each slice counts with the 155.6 mW of its own run | `top-signoff-7`, `top-signoff-5c` | met |
-| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS +1.8 ps, TT +119.6 ps, FF hold +0.1 ps, both modes (-1.9 ps on 1 endpoint in `top-rev-route-12`); 387 slew pins (269 before), 38 of them in the CSR block under the shrunken north band; routing and LVS pass on `top-rev-route-14e` (`top-rev-signoff-4a`); IR not run again (2.47% and 2.56% on `top-rev-route-7`, `tool:` rows); the [frozen] logic check finds about 22,500 changes, since the flow rebuilds logic in each outline | `top-rev-signoff-4` (groups on `top-rev-route-14e`), `top-rev-signoff-3`, `top-rev-signoff-2` | missed, pending |
-| Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-19e` and `top-rev-route-14e` | met |
+| Router violations, wiring faults | none | 0 and 0 in the flow at the slice and both tops of record; the sign-off routing check passes at the slice (`slice-signoff-7`) and on `top-route-19e` (`top-signoff-9`) and `top-rev-route-14e` (`top-rev-signoff-4a`), not yet run on `top-route-20d` and `top-rev-route-15b` | `slice-route-4`, `top-route-20d`, `top-rev-route-15b`, `top-signoff-9` | met in the flow; sign-off check not run on the new tops |
+| DRC, LVS | no class of error beyond a stock block's | slice passes both (`slice-signoff-7`); top DRC and LVS pass on `top-route-19e` in the whole run `top-signoff-9` (821 of 4,104 windows, no marker beyond the 17 stock rules); LVS passes on `top-rev-route-14e` (`top-rev-signoff-4a`); neither run on `top-route-20d` or `top-rev-route-15b` | `slice-signoff-7`, `top-signoff-9`, `top-rev-signoff-4a` | met at the slice; on the tops met on the layouts before, not run on the layouts of record |
+| Static IR drop, top | 2% a rail | VDD 2.50%, VSS 2.56% on `top-route-19e` (`top-signoff-7`, again in the whole run `top-signoff-9`; not run on `top-route-20d`), as on `top-route-17` and `top-route-10`, at the slices' centres (7.53% and 7.34% in `top-route-8`). Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver reads 1.04% and 0.87% for this grid. The own IR sum stands in (see Own analysis) | `top-signoff-7` (on `top-route-19e`), `runs/top-route-10.rst` | tool: pending |
+| Power, top | reported | passes on `top-route-19e` in the whole run `top-signoff-9` (980.45 mW); each slice counts with the 155.6 mW of its own run; not run on `top-route-20d` | `top-signoff-9` | met on the layout before |
+| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS -25.1 ps on 2 endpoints (`u_core_config.cfg_awprot[1]` to `u_slice4/cfg_awprot[1]`, a long coupled configuration wire that the flow reads at +7.0 ps), TT +122.0 ps, FF hold +2.9 ps in both modes; 110 slew pins (387 in `top-rev-route-14e`, whose setup was +1.8 ps), 30 of them in the CSR block under the shrunken north band; routing and LVS passed on `top-rev-route-14e` (`top-rev-signoff-4a`) and were not run on `top-rev-route-15b`; IR not run again (2.47% and 2.56% on `top-rev-route-7`, `tool:` rows); the [frozen] logic check finds about 22,500 changes, since the flow rebuilds logic in each outline | `top-rev-signoff-6` (groups on `top-rev-route-15b`), `top-rev-signoff-4a`, `top-rev-signoff-2` | missed, pending |
+| Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-20d` and `top-rev-route-15b` | met |
 | SLVT share | at most 25% of cells | slice 0.00%, top 2.96% (`top-route-19e`), revised top 4.04% (`top-rev-route-14e`) | flow's Vt report | met |
 | Slice utilization | 62% at floorplan | 69.9% routed, before fill | metrics, `slice-route-3` | as planned |
 | Top channels between slices | base at most 14 um, revised at most 10 um | base 9.94 um vertical and 12.96 um horizontal, with rows in the middle 10 um of the horizontal one for receivers and repeaters; revised 9.94 and 8.64 um, no rows inside | metrics, metrics-rev | met |
@@ -113,28 +117,28 @@ The mutant figures come from the function checks of CI on a clean clone at
 slice; the bench has not changed since, and the top's whole run
 `top-signoff-7` passes the check with the same survivors.
 
-The top's whole run on `top-route-19e` (`top-signoff-7`) reached every
-verdict but its own drc, which it had taken to 429 of 821 windows when it
-was stopped by hand, and the exceptions, goals and record verdicts that
-follow it. Its clock, sdc, constrained, mutant, lvs and routing checks pass,
-the first time the timing audit ended on the top; drc passes in a run of its
-own on the same layout (`top-signoff-7a`). The whole top run has still never
-ended.
+The top's whole run on `top-route-19e` (`top-signoff-9`, 8,495 s at
+`-j 10`) is the first to reach its end: 26 checks pass, among them drc,
+lvs, routing, slack, clocks, sdc, constrained, exceptions and mutants; ir,
+electrical and goals stand under their pending rows; and record fails,
+since `runs/signoff.csv` holds the top's figures of an early layout and
+is renewed only by a whole run with `--record`. That run on the layout of
+record `top-route-20d` is not done yet.
 
 What is open, with its best figure and cause, stands in `signoff/pending`:
-at the top, slew on the runs between the back row and the band, IR drop at
-the slices' centres (a row marked `tool:`, see below) and the sustained
-workload; in the revised outline the same, and its frozen logic. Setup and
-hold pass in both outlines since this pass (`runs/top-route-19.rst`): the
-flow now picks the port budgets' reference register on real wires, and its
-ECO passes time on extracted wires. The slew of the runs is the next work:
-the runs lie on neighbouring M7 tracks where the slice's pins crowd, the
-flow reads their slew 1.44 to 1.80 times lower than sign-off, and three
-ways of spacing them were tried and dropped. The own flat timing of
-`top-route-17` ended only its functional SS session: -32.8 ps of setup on
-the outputs `mem0_rready` and `mem5_rready` against the port budget, with
-the memory ports' R-channel register slices about 100 ps after the mean
-port arrival, and +12.5 ps of hold; it was not run on `top-route-19e`.
+at the top, slew at the ends of the runs between the back row and the band
+(62 pins), IR drop at the slices' centres (a row marked `tool:`, see below)
+and the sustained workload; in the revised outline the same (110 slew
+pins), a setup miss of 25.1 ps on one configuration wire, and its frozen
+logic. The slice's south pins now fill its edge, so the runs over the front
+row keep a free M7 track beside them more often, which took the top's slew
+pins from 322 to 62 (`runs/top-route-20.rst`); the flow still reads the
+slew of these coupled runs up to 1.76 times lower than sign-off. The own
+flat timing of `top-route-20b` passes every register-to-register path,
+inside the slices, inside the top and across the slice boundary, at SS and
+FF in both modes (+5.7 ps of setup, +4.0 ps of hold); it fails only on
+input-port paths at FF (-18.4 ps), whose budgets in a flat design count from
+a reference register that the six slices' registers move.
 
 The sign-off command's ir check draws a hardened block's current from the
 middle of each of its supply pin shapes. The slice's pins are 38 M6 straps
