@@ -116,3 +116,5 @@ top-signoff-12,2026-12-24,9c109a6,rae_top,signoff,,,7.4,,4.6,,,"slack and electr
 top-rev-signoff-5,2026-12-24,e7906c4+work,rae_top_rev,signoff,,,-25.1,,1.9,,,"slack and electrical on top-rev-route-15: setup -25.1 ps (cfg_awprot[1] to u_slice4); slew 110/107/107, worst 0.790 ns; estimates"
 top-rev-signoff-6,2026-12-24,9c109a6,rae_top_rev,signoff,,,-25.1,,2.9,,,"slack and electrical on top-rev-route-15b: setup -25.1 ps on 2 endpoints, hold +2.9 ps; slew 110/107/107, worst 0.790 ns; estimates"
 flat-20b,2026-12-24,9e90891,rae_top,flat,,,5.72,,4.03,,,"own flat timing on top-route-20b: register and crossing paths pass at SS and FF in both modes; input-port paths -18.35 ps of FF hold against the flat reference register; estimates"
+top-signoff-13,2026-12-24,9c109a6,rae_top,signoff,,,,,,,,"lvs and routing on top-route-20d: lvs 7 of 7 and routing 6 of 6 pass, signal wire 3023100 um; estimates"
+ci-9c109a6,2026-12-24,9c109a6,all,ci,,,,,,,,"CI on a clean clone with an empty HOME: pass in 2300 s beside an lvs run; slice-route-4, top-route-20d and top-rev-route-15b rebuilt with equal DEFs; equivalence, scan shift, pin check and mutant checks pass"

@@ -216,9 +216,14 @@ Its figures in ``runs/signoff.csv`` come from that run's ``--record``.
 Not run or not ended
 --------------------
 
-- The whole top run on ``top-route-20d``, and lvs, routing, drc, ir,
-  frozen and the timing audit on the new layouts of both outlines, were not
-  run this pass; ``top-signoff-9`` below is on ``top-route-19e``.
+- ``top-signoff-13`` ran lvs and routing on ``top-route-20d``: lvs 7 of 7
+  and routing 6 of 6 pass (signal wire 3,023,100 um). The whole top run on
+  ``top-route-20d``, and drc, ir and the timing audit there, and every
+  group but slack and electrical on ``top-rev-route-15b``, were not run
+  this pass; ``top-signoff-9`` below is on ``top-route-19e``.
+- CI on a clean clone at 9c109a6 passed in 2,300 s, beside the lvs run
+  above, and rebuilt the slice and both tops with DEFs equal byte for byte
+  to ``slice-route-4``, ``top-route-20d`` and ``top-rev-route-15b``.
 - The 62 and 110 slew pins stay open. The next step stays a planned M7
   track assignment, now with room for it: the runs still meet a neighbour
   one or two tracks away at 337 and 1,344 places.

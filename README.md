@@ -49,8 +49,8 @@ is a row of `runs/runs.csv`, with a record in `runs/`.
 | Clock tree, top | port registers within 30 ps of the mean at each corner; clock slew at TT at most 60 ps | the sign-off clock check passes, 16 of 16 items, in its first run to its end on the top; registers at 692 to 774 ps of insertion at SS in `top-route-8` (median 725, was 916); the tree is the stock builder's with the clock-gate skew, the designed trunk of the plan is not built | `top-signoff-7` (whole run on `top-route-19e`) | met |
 | Slew at the top | 320 ps | 62 / 60 / 58 pins over at SS / TT / FF, worst 0.399 ns, all at the ends of the runs over the front row where a neighbouring run still lies one or two M7 tracks away; 322 (worst 0.502 ns) in `top-route-19e`, before the slice's south pins were spread over its edge; the flow reads these slews 1.05 to 1.76 times lower than sign-off | `top-signoff-12` | missed, pending |
 | Port buffers | a buffer at every port that switches | every port buffered | `top-signoff-5` | met |
-| Router violations, wiring faults | none | 0 and 0 in the flow at the slice and both tops of record; the sign-off routing check passes at the slice (`slice-signoff-7`) and on `top-route-19e` (`top-signoff-9`) and `top-rev-route-14e` (`top-rev-signoff-4a`), not yet run on `top-route-20d` and `top-rev-route-15b` | `slice-route-4`, `top-route-20d`, `top-rev-route-15b`, `top-signoff-9` | met in the flow; sign-off check not run on the new tops |
-| DRC, LVS | no class of error beyond a stock block's | slice passes both (`slice-signoff-7`); top DRC and LVS pass on `top-route-19e` in the whole run `top-signoff-9` (821 of 4,104 windows, no marker beyond the 17 stock rules); LVS passes on `top-rev-route-14e` (`top-rev-signoff-4a`); neither run on `top-route-20d` or `top-rev-route-15b` | `slice-signoff-7`, `top-signoff-9`, `top-rev-signoff-4a` | met at the slice; on the tops met on the layouts before, not run on the layouts of record |
+| Router violations, wiring faults | none | 0 and 0 in the flow at the slice and both tops of record; the sign-off routing check passes at the slice (`slice-signoff-7`) and on `top-route-20d` (`top-signoff-13`), not yet run on `top-rev-route-15b` (passed on `top-rev-route-14e`, `top-rev-signoff-4a`) | `slice-route-4`, `top-route-20d`, `top-rev-route-15b`, `top-signoff-13` | met at the slice and the base top; not run on the revised layout of record |
+| DRC, LVS | no class of error beyond a stock block's | slice passes both (`slice-signoff-7`); top LVS passes on `top-route-20d` (`top-signoff-13`), top DRC and LVS on `top-route-19e` in the whole run `top-signoff-9` (821 of 4,104 windows, no marker beyond the 17 stock rules); LVS passes on `top-rev-route-14e` (`top-rev-signoff-4a`); top DRC not run on `top-route-20d`, neither on `top-rev-route-15b` | `slice-signoff-7`, `top-signoff-13`, `top-signoff-9`, `top-rev-signoff-4a` | met at the slice; LVS met on the base top of record; DRC met on the layout before, not run on the layouts of record |
 | Static IR drop, top | 2% a rail | VDD 2.50%, VSS 2.56% on `top-route-19e` (`top-signoff-7`, again in the whole run `top-signoff-9`; not run on `top-route-20d`), as on `top-route-17` and `top-route-10`, at the slices' centres (7.53% and 7.34% in `top-route-8`). Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver reads 1.04% and 0.87% for this grid. The own IR sum stands in (see Own analysis) | `top-signoff-7` (on `top-route-19e`), `runs/top-route-10.rst` | tool: pending |
 | Power, top | reported | passes on `top-route-19e` in the whole run `top-signoff-9` (980.45 mW); each slice counts with the 155.6 mW of its own run; not run on `top-route-20d` | `top-signoff-9` | met on the layout before |
 | Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS -25.1 ps on 2 endpoints (`u_core_config.cfg_awprot[1]` to `u_slice4/cfg_awprot[1]`, a long coupled configuration wire that the flow reads at +7.0 ps), TT +122.0 ps, FF hold +2.9 ps in both modes; 110 slew pins (387 in `top-rev-route-14e`, whose setup was +1.8 ps), 30 of them in the CSR block under the shrunken north band; routing and LVS passed on `top-rev-route-14e` (`top-rev-signoff-4a`) and were not run on `top-rev-route-15b`; IR not run again (2.47% and 2.56% on `top-rev-route-7`, `tool:` rows); the [frozen] logic check finds about 22,500 changes, since the flow rebuilds logic in each outline | `top-rev-signoff-6` (groups on `top-rev-route-15b`), `top-rev-signoff-4a`, `top-rev-signoff-2` | missed, pending |
@@ -59,9 +59,9 @@ is a row of `runs/runs.csv`, with a record in `runs/`.
 | Slice utilization | 62% at floorplan | 69.9% routed, before fill | metrics, `slice-route-3` | as planned |
 | Top channels between slices | base at most 14 um, revised at most 10 um | base 9.94 um vertical and 12.96 um horizontal, with rows in the middle 10 um of the horizontal one for receivers and repeaters; revised 9.94 and 8.64 um, no rows inside | metrics, metrics-rev | met |
 | Outlines | die area goals 46,000, 407,000 and 390,700 um2 | slice 221.616 x 205.200 um (45,476 um2); top 751.086 x 536.490 um (402,951 um2); revised top 751.086 x 515.160 um (386,929 um2) | floorplans | met |
-| Revised outline pins | south, east and west pins in place, north pins moved with the edge, nothing in the northern tenth of a side | all 5,863 pins pass; the slice files' checksums agree between the two builds | the pin check on `top-route-19e` and `top-rev-route-14e`, and in CI at db78ba1 on the layouts before | met |
-| Scan chains | about 1,000 flops | shift passes through all 40 slice chains and all 264 chains of the top (108 to 988 flops a chain) | scan shift on `top-route-19e`, and in CI at db78ba1 on the layouts before | met |
-| Layout equivalence | proved | slice and top layout netlists equal to the RTL (the equivalence checker, scan held off) | `make eq-top-layout` on `top-route-19e`, and `make eq-top-layout eq-slice-layout` in CI at db78ba1 on the layouts before | met |
+| Revised outline pins | south, east and west pins in place, north pins moved with the edge, nothing in the northern tenth of a side | all 5,863 pins pass; the slice files' checksums agree between the two builds | the pin check in CI at 9c109a6 on `top-route-20d` and `top-rev-route-15b` | met |
+| Scan chains | about 1,000 flops | shift passes through all 40 slice chains and all 264 chains of the top (108 to 988 flops a chain) | scan shift in CI at 9c109a6 on `slice-route-4` and `top-route-20d` | met |
+| Layout equivalence | proved | slice and top layout netlists equal to the RTL (the equivalence checker, scan held off) | `make eq-top-layout eq-slice-layout` in CI at 9c109a6 on `top-route-20d` and `slice-route-4` | met |
 | Sustained workload | at least 2,976 updates per 1,000 cycles | 2,574; the cycle model puts the miss on the bucket store's one write a cycle, and the proposed fix (2,897 in the model) was not taken into the RTL after review | bench, `doc/design_review.rst` | missed, pending |
 | Mutants, slice | 85% of 30, 70% of 20 in control | 29 of 30 (97%), control 18 of 20 (90%) | `slice-signoff-4` | met |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 19 of 20 (95%); the check passes again in `top-signoff-7` with the same four survivors, two of them proved equivalent | CI's function run at 47bdda6, `top-signoff-7`, `make mutant-proofs` | met |
@@ -162,7 +162,7 @@ of the top, each built the same way. Last come the equivalence of each
 layout netlist with the RTL, a shift through every scan chain and the pin
 check of the two outlines. The route check fails on router violations,
 wiring faults, negative slack, unconstrained endpoints and unmatched
-constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME passed in 28 minutes (1,698 s) at commit 5ad5f31, and rebuilt `top-route-19e` and `top-rev-route-14e` with DEFs equal byte for byte to those of record; both layout netlists' equivalence (EQUIVALENT), the scan shift through every chain and the pin check passed there.
+constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME passed in 38 minutes (2,300 s) at commit 9c109a6, beside a sign-off LVS run on the same machine (28 minutes, 1,698 s, at 5ad5f31 on an otherwise idle machine), and rebuilt `slice-route-4`, `top-route-20d` and `top-rev-route-15b` with DEFs equal byte for byte to those of record; both layout netlists' equivalence (EQUIVALENT), the scan shift through every chain, the pin check and the mutant checks at both levels passed there. Later commits change only records and documents.
 
 | Target | What it does |
 |---|---|
