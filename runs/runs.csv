@@ -118,3 +118,4 @@ top-rev-signoff-6,2026-12-24,9c109a6,rae_top_rev,signoff,,,-25.1,,2.9,,,"slack a
 flat-20b,2026-12-24,9e90891,rae_top,flat,,,5.72,,4.03,,,"own flat timing on top-route-20b: register and crossing paths pass at SS and FF in both modes; input-port paths -18.35 ps of FF hold against the flat reference register; estimates"
 top-signoff-13,2026-12-24,9c109a6,rae_top,signoff,,,,,,,,"lvs and routing on top-route-20d: lvs 7 of 7 and routing 6 of 6 pass, signal wire 3023100 um; estimates"
 ci-9c109a6,2026-12-24,9c109a6,all,ci,,,,,,,,"CI on a clean clone with an empty HOME: pass in 2300 s beside an lvs run; slice-route-4, top-route-20d and top-rev-route-15b rebuilt with equal DEFs; equivalence, scan shift, pin check and mutant checks pass"
+top-signoff-14,2026-12-24,3c64a65,rae_top,signoff,,,,,,,,"power and ir alone on top-route-20d: slices counted with their Liberty power only (46.2 mW in all), because the slice's own run lay in another folder; the ir pass is no result and the IR rows stay"

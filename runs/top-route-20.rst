@@ -221,6 +221,12 @@ Not run or not ended
   ``top-route-20d``, and drc, ir and the timing audit there, and every
   group but slack and electrical on ``top-rev-route-15b``, were not run
   this pass; ``top-signoff-9`` below is on ``top-route-19e``.
+- ``top-signoff-14`` ran power and ir alone on ``top-route-20d``. It
+  counted each slice with only what its Liberty view states (46.2 mW for
+  the whole top, against 980 mW in ``top-signoff-9``), since the slice's
+  own whole run had been written to another folder, so its ir pass is no
+  result and the ``tool:`` IR rows stay; the slice's run now lies where the
+  next top run reads it.
 - CI on a clean clone at 9c109a6 passed in 2,300 s, beside the lvs run
   above, and rebuilt the slice and both tops with DEFs equal byte for byte
   to ``slice-route-4``, ``top-route-20d`` and ``top-rev-route-15b``.
