@@ -257,11 +257,16 @@ begin
 end;
 
 -- A record matches an open entry of its page, else takes a free entry, else
--- drains the lowest open entry and stays at the head of the queue. With every
--- entry drained and not yet read, the record waits.
+-- drains the lowest open entry when every entry is open, and stays at the
+-- head of the queue. With any entry drained and not yet read, the record
+-- waits for it to free.
 rule "table takes record"
   queue_fill > 0 & !queue[0].marker
-  & ((exists e: Entry do table[e].state != EntryDrained end))
+  & ((exists e: Entry do
+        table[e].state = EntryFree
+        | (table[e].state = EntryOpen & table[e].page = record_page[queue[0].id])
+      end)
+     | (forall e: Entry do table[e].state = EntryOpen end))
 ==>
 var
   r: RecordId;

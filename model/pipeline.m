@@ -378,11 +378,14 @@ ruleset kind: OfferKind; page: Page; word: Word; other_read: boolean;
         end;
         taken := true;
       else
-        -- Table full: the lowest open entry is closed and the record waits.
-        for k: Entry do
-          if !found & table[k].state = EntryOpen then
-            found := true;
-            close_entry(k);
+        -- Table full: with every entry open, the lowest one is closed. A
+        -- closed entry frees once it is read, so otherwise the record waits.
+        if forall k: Entry do table[k].state = EntryOpen end then
+          for k: Entry do
+            if !found then
+              found := true;
+              close_entry(k);
+            end;
           end;
         end;
       end;

@@ -406,7 +406,6 @@ class Slice:
         self.head = None
         self.entries = [dict(state="free") for _ in range(TABLE_ENTRIES)]
         self.age = 0
-        self.oldest_drained = False
         self.write_valid = None
         self.write_hold = False
         self.skid = []
@@ -580,12 +579,10 @@ class WorkloadModel:
                 take = True
             else:
                 opened = [number for number, entry in enumerate(part.entries) if entry["state"] == "open"]
-                if opened and not part.oldest_drained:
+                if len(opened) == len(part.entries):
                     drained = min(opened, key=lambda number: part.entries[number]["age"])
-                    part.oldest_drained = True
                 stats["entry_stall"] += self.in_window
         if take:
-            part.oldest_drained = False
             if head[0] == "record":
                 stats["records"] += self.in_window
                 self.totals["records"][part.index] += 1

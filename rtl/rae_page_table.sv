@@ -54,10 +54,10 @@ module rae_page_table
   logic drain_oldest;
   logic drain_marker;
   logic marker_close;
-  logic oldest_drained;          // the head record has already drained one entry
 
   logic [ENTRIES-1:0] is_open;
   logic [ENTRIES-1:0] is_free;
+  logic               all_open;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -65,6 +65,8 @@ module rae_page_table
       is_free[i] = state[i] == FREE;
     end
   end
+
+  assign all_open = &is_open;
 
   // MATCH
   logic [ENTRIES-1:0] hit;
@@ -147,20 +149,13 @@ module rae_page_table
   assign accept_hit      = is_record && hit_any;
   assign accept_allocate = is_record && !hit_any && free_any;
   assign drain_full      = accept_hit && hit_count == 5'd31;
-  assign drain_oldest    = is_record && !hit_any && !free_any && !oldest_drained && |is_open;
+  // An overflow drain is made only when every entry is open. A drained entry
+  // frees once its lane has read it, so with one in the table the record waits
+  // for it instead of splitting an open page behind that page's hold.
+  assign drain_oldest    = is_record && !hit_any && all_open;
   assign drain_marker    = is_marker && |marker_match;
   assign marker_close    = is_marker && !(|marker_match);
   assign head_take       = accept_hit || accept_allocate || marker_close;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      oldest_drained <= 1'b0;
-    end else if (head_take) begin
-      oldest_drained <= 1'b0;
-    end else if (drain_oldest) begin
-      oldest_drained <= 1'b1;
-    end
-  end
 
   // DRAIN CHOICE
   logic [ENTRIES-1:0] drain_select;

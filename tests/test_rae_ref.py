@@ -287,8 +287,9 @@ def test_bank_pair_drain_cuts_the_table_hold(workload_runs):
     assert runs["bank_pair"][1]["updates_per_kcycle"] > runs["skid"][1]["updates_per_kcycle"]
 
 
-def test_write_first_without_a_read_limit_starves_the_lanes():
+def test_write_first_fills_the_table_ahead_of_the_reads():
     batches = workload_batches(seed=1)
+    skid = WorkloadModel(batches, Options()).run()
     limited = WorkloadModel(batches, Options(bucket="write_first", read_wait_limit=2)).run()
-    starved = WorkloadModel(batches, Options(bucket="write_first", read_wait_limit=10 ** 6)).run()
-    assert starved["updates_per_kcycle"] < limited["updates_per_kcycle"]
+    unlimited = WorkloadModel(batches, Options(bucket="write_first", read_wait_limit=10 ** 6)).run()
+    assert skid["updates_per_kcycle"] < limited["updates_per_kcycle"] < unlimited["updates_per_kcycle"]
