@@ -83,18 +83,23 @@ module rae_top_mem_port
 
   // PORT HANDSHAKES
   // Every handshake at the pins closes on the first edge of a core reset,
-  // while the register slices themselves are reset a few cycles later.
+  // while the register slices themselves are reset a few cycles later. It
+  // opens again only when the unit reset has ended too, because a register
+  // slice in reset shows its input ready.
   logic ar_valid;
   logic aw_valid;
   logic w_valid;
   logic r_ready;
   logic b_ready;
+  logic handshake_open;
 
-  assign port_arvalid = ar_valid & port_open;
-  assign port_awvalid = aw_valid & port_open;
-  assign port_wvalid  = w_valid & port_open;
-  assign port_rready  = r_ready & port_open;
-  assign port_bready  = b_ready & port_open;
+  assign handshake_open = port_open & rst_n;
+
+  assign port_arvalid = ar_valid & handshake_open;
+  assign port_awvalid = aw_valid & handshake_open;
+  assign port_wvalid  = w_valid & handshake_open;
+  assign port_rready  = r_ready & handshake_open;
+  assign port_bready  = b_ready & handshake_open;
 
   // AR CHANNEL
   rae_reg_slice #(
@@ -107,7 +112,7 @@ module rae_top_mem_port
     .in_ready  (slice_arready),
     .in_data   ({slice_araddr, slice_arid, slice_arcache, slice_arprot}),
     .out_valid (ar_valid),
-    .out_ready (port_arready & port_open),
+    .out_ready (port_arready & handshake_open),
     .out_data  ({port_araddr, port_arid, port_arcache, port_arprot})
   );
 
@@ -118,7 +123,7 @@ module rae_top_mem_port
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (port_rvalid & port_open),
+    .in_valid  (port_rvalid & handshake_open),
     .in_ready  (r_ready),
     .in_data   ({port_rdata, port_rid, port_rresp, port_rlast}),
     .out_valid (slice_rvalid),
@@ -137,7 +142,7 @@ module rae_top_mem_port
     .in_ready  (slice_awready),
     .in_data   ({slice_awaddr, slice_awid, slice_awcache, slice_awprot}),
     .out_valid (aw_valid),
-    .out_ready (port_awready & port_open),
+    .out_ready (port_awready & handshake_open),
     .out_data  ({port_awaddr, port_awid, port_awcache, port_awprot})
   );
 
@@ -152,7 +157,7 @@ module rae_top_mem_port
     .in_ready  (slice_wready),
     .in_data   ({slice_wdata, slice_wlast}),
     .out_valid (w_valid),
-    .out_ready (port_wready & port_open),
+    .out_ready (port_wready & handshake_open),
     .out_data  ({port_wdata, port_wlast})
   );
 
@@ -163,7 +168,7 @@ module rae_top_mem_port
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (port_bvalid & port_open),
+    .in_valid  (port_bvalid & handshake_open),
     .in_ready  (b_ready),
     .in_data   ({port_bid, port_bresp}),
     .out_valid (slice_bvalid),
