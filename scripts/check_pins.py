@@ -269,12 +269,14 @@ def difference(base, revised, base_pin, revised_pin, expected):
 
 def check_outline(base, revised, report):
     same_sides = base.die[0] == revised.die[0] and base.die[2] == revised.die[2] and base.die[1] == revised.die[1]
-    lower = revised.die[3] < base.die[3]
+    # The revised outline gives up at least 4% of the base height.
+    lower = revised.die[3] < base.die[3] and 100 * revised.height <= 96 * base.height
     shift = revised.die[3] - base.die[3]
     report.item("outline", same_sides and lower,
                 f"base {base.um(base.die[2] - base.die[0]):.3f} x {base.um(base.height):.3f} um, "
                 f"revised {revised.um(revised.die[2] - revised.die[0]):.3f} x {revised.um(revised.height):.3f} um, "
-                f"north edge {revised.um(shift):+.3f} um ({100.0 * revised.height / base.height:.2f}% of the base height)")
+                f"north edge {revised.um(shift):+.3f} um ({100.0 * revised.height / base.height:.3f}% of the base height, "
+                f"at most 96%)")
     return shift
 
 

@@ -66,5 +66,5 @@ figure = "bench_updates_per_kcycle"    # sustained workload: 96-cycle memory lat
 min = 2976                             # 400 Gb/s of 128-bit records at 1.05 GHz
 
 [[goal]]
-figure = "die_area_um2"                # revised outline: 0.96 of the base height, 751.086 x 514.890 um, 386,727 um2
-max = 390700                           # 0.96 of the base goal
+figure = "die_area_um2"                # revised outline: the base width and at most 0.96 of the base height
+max = 386832                           # 751.086 x 0.96 x 536.490 um; in whole rows 751.086 x 514.890 um, 386,727 um2

@@ -133,6 +133,13 @@ def test_other_units_and_orientation_pass(tmp_path):
 
 # BAD REVISED LAYOUTS
 
+def test_revised_height_above_96_percent_fails(tmp_path):
+    top = BASE_TOP * 96 // 100 + 10
+    result = run_check(tmp_path, revised_text=def_text(top, make_pins(top)))
+    assert result.returncode != 0
+    assert re.search(r"FAIL\s+outline", result.stdout)
+
+
 def test_moved_south_pin_fails(tmp_path):
     pins = make_pins(REVISED_TOP)
     move(pins["mem0_rdata[0]"], dx=128)

@@ -54,7 +54,7 @@ set outline [expr {[info exists ::env(TOP_OUTLINE)] ? $::env(TOP_OUTLINE) : "bas
 set back_row_shift 0.0
 set die_height $base_height
 if {$outline eq "revised"} {
-  set die_height [snap [expr {0.96 * $base_height}] $row_height]
+  set die_height [snap_down [expr {0.96 * $base_height}] $row_height]
   set back_row_shift 4.05
 }
 
