@@ -6,7 +6,7 @@
 
 # Prerequisites name each target's own NETLIST, which needs a second expansion.
 .SECONDEXPANSION:
-.PHONY: eq-slice eq-top eq-slice-layout eq-top-layout
+.PHONY: eq-slice eq-top eq-slice-layout eq-top-layout eq-top-rev-layout
 
 EQCHECK  ?= eqcheck
 EQ_DIR   ?= build/eq
@@ -61,3 +61,9 @@ eq-top-layout: NETLIST ?= build/rae_top/layout/final.v
 eq-top-layout: STAGES ?= build/rae_top/synth/stages
 eq-top-layout: $$(NETLIST) $(SLICE_LIB) tools/eqcheck/rae_top.yaml tools/eqcheck/remove_port.py
 	$(call EQ_PROVE,rae_top,rae_top_layout,$(NETLIST),$(STAGES),$(EQ_LAYOUT_REF),$(EQ_LAYOUT_JOB))
+
+# The revised outline is a layout of its own, with its own repairs and chains.
+eq-top-rev-layout: NETLIST ?= build/rae_top_rev/layout/final.v
+eq-top-rev-layout: STAGES ?= build/rae_top/synth/stages
+eq-top-rev-layout: $$(NETLIST) $(SLICE_LIB) tools/eqcheck/rae_top.yaml tools/eqcheck/remove_port.py
+	$(call EQ_PROVE,rae_top,rae_top_rev_layout,$(NETLIST),$(STAGES),$(EQ_LAYOUT_REF),$(EQ_LAYOUT_JOB))
