@@ -139,7 +139,7 @@ ci-dft: ci-flow
 	$(MAKE) dft-checks
 
 dft-checks:
-	$(MAKE) eq-slice-layout eq-top-layout scan-shift-slice scan-shift-top check-pins
+	$(MAKE) -j 3 eq-slice-layout eq-top-layout eq-top-rev-layout scan-shift-slice scan-shift-top scan-shift-top-rev check-pins
 
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command at
@@ -148,7 +148,8 @@ signoff: final-slice slice-views final-top final-top-rev handoff
 	signoff run signoff/rae_slice.toml -j 4
 	signoff run signoff/rae_top.toml -j 4
 	signoff run signoff/rae_top_rev.toml -j 4
-	$(MAKE) eq-slice-layout eq-top-layout scan-shift-slice scan-shift-top check-pins metrics metrics-rev flat-timing clock-report ir-drop \
+	$(MAKE) eq-slice-layout eq-top-layout eq-top-rev-layout scan-shift-slice scan-shift-top scan-shift-top-rev check-pins metrics metrics-rev \
+		flat-timing clock-report ir-drop \
 		mutant-proofs
 
 # MUTANT PROOFS
