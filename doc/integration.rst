@@ -105,7 +105,9 @@ reset. The peers see this while they are in reset too.
    * - ``memK_arvalid``, ``memK_awvalid``, ``memK_wvalid``, ``memK_rready``,
        ``memK_bready``
      - low on all six ports
-     - no request before the configuration has been loaded
+     - ``memK_rready`` and ``memK_bready`` low until the top's units leave
+       reset, six ``core_clk`` edges after the pin, and no request before
+       the configuration has been loaded
    * - AHB-Lite
      - A counter read ends at once with ERROR, a write to ``CTRL`` or
        ``AXI_ATTR`` stays in the register block, and an open counter read

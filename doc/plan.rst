@@ -128,12 +128,20 @@ Open-page table
 
 A record matches the open entry of its page, or takes a free entry. The entry
 writes the record into the bucket store at index ``count`` and increments the
-count. An entry drains when its count reaches 32, when the close marker of a
-batch in its mask reaches the table, or when a record of a new page finds no
-free entry (the oldest open entry drains and the record waits). A drained
-entry stays reserved until its lane has read all of its records. The next
-record of a drained page opens a new entry, so one page can occupy several
-entries at once.
+count. An entry drains when its count reaches 32, or when the close marker of
+a batch in its mask reaches the table. A drained entry stays reserved until
+its lane has read all of its records. The next record of a drained page opens
+a new entry, so one page can occupy several entries at once.
+
+A record of a new page that finds no free entry waits at the head of the
+ingress FIFO until an entry frees. Only when all 16 entries are open, so that
+none would free, does the oldest open entry drain to make room (an overflow
+drain). We never drain an open entry while another entry is drained, because
+that entry frees once its lane has read it, and an open entry of a page
+whose earlier entries wait behind the page's hold would gain nothing from
+being split. A page streamed without a break is therefore applied 32 records
+a drain, one context at a time, at about 32 / 350 = 91 updates per 1,000
+cycles for each such page.
 
 Bucket store and write skid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1280,21 +1288,19 @@ the top's own port budgets are.
 RTL freeze
 ----------
 
-The RTL is ready to freeze at commit d484806. The last changes before it
-touched only the simulation-only checks of the lanes, the lane queues, the
-memory arbiter, the reply gather and the staging queues:
+The RTL is frozen at commit 0c00e8b. Two changes to the logic came after
+the earlier freeze at d484806, each with a bench run that fails without it:
 
-- 6a6fee4: the checks start once reset has been seen, because the staging
-  queue's overflow check fired before any reset in the slice's gate-level
-  runs from random start states.
-- d484806: the checks start only after rst_n has been low at eight edges in a
-  row, because the slices' unreset reset pipeline can show a false reset for
-  a few edges from a random start, and the top's gate-level runs failed on it
-  (2973235 had tried a wider arming key, which did not help).
+- 2ce8afe, slice: the open-page table makes an overflow drain only when all
+  16 entries are open (see Open-page table). Before it, two pages streamed
+  into one slice turned every drain into a one-record drain and the block
+  fell to about 9 updates per 1,000 cycles (``+test=two_pages``).
+- 0c00e8b, top: each memory port holds its ``rready`` and ``bready`` low
+  until its own unit reset has ended, four ``core_clk`` edges after the
+  synchronized reset (see Resets in the integration notes). Before it, every
+  port took and dropped R beats and B responses at edges 3 to 6 after the
+  release (the reset check of ``+test=core_reset``).
 
-Neither changes the synthesized logic. The sign-off runs of both levels on
-the layouts of ``slice-route-2`` and ``top-route-4`` ask for no further RTL
-change; the open items left (the top's setup on the back row's memory
-buses, the sustained workload, one surviving mutant) are listed in the
-pending list with their figures. Any later RTL change needs a new synthesis
-and layout of the level it touches and a new freeze commit here.
+Both levels were synthesized and laid out again from this commit, and both
+outlines of the top. Any later RTL change needs a new synthesis and layout
+of the level it touches and a new freeze commit here.
