@@ -157,11 +157,25 @@ dropped record stays free.
 Flow control
 ~~~~~~~~~~~~
 
-A flit is accepted only when all of its records fit into the staging queues
-of their slices. The first flit of a batch is also held until one of the 16
-batch slots is free. ``rx_tready`` is low while ``core_rst_n`` is asserted, and
-after the core reset until the configuration has been loaded (see
-`Resets`_), and while ``CTRL.enable`` is 0.
+The receive stream enters a two-entry register slice, which accepts a flit
+whenever it has an entry free. The unpack takes a flit out of it only when all
+of the flit's records fit into the staging queues of their slices, and takes
+the first flit of a batch only when one of the 16 batch slots is free as well.
+A batch's slot is freed when the last flit of its reply enters the reply
+stream's two-entry register slice, before ``rpl_tready`` takes it.
+
+Up to 20 batches can therefore be open at the ports, counted from the
+acceptance of a batch's first flit on the receive stream to that of its last
+reply flit. Sixteen of them hold batch slots, the receive register slice
+holds the first flits of two more, and the reply register slice holds the
+whole replies of up to two more (two replies of a header flit alone, or one
+of two flits). With ``rpl_tready`` held low, the receive stream takes the
+first flits of 20 batches whose replies are one flit long, of 19 with
+two-flit replies and of 18 with longer ones.
+
+``rx_tready`` is low while ``core_rst_n`` is asserted, and after the core
+reset until the configuration has been loaded (see `Resets`_), and while
+``CTRL.enable`` is 0.
 
 Memory ports
 ------------
@@ -331,12 +345,12 @@ Registers
      - ``FLITS_IN``
      - RO, core
      - 0
-     - Flits accepted.
+     - Flits accepted on the receive stream.
    * - 0x024
      - ``RECORDS_IN``
      - RO, core
      - 0
-     - Non-empty records accepted, malformed ones included.
+     - Non-empty records accepted, malformed ones included. They are counted when their flit leaves the receive register slice (see `Flow control`_), so while the unpack holds flits back, ``RECORDS_IN``, ``RECORDS_DROPPED``, ``ERR_STATUS.format`` and ``ERR_STATUS.overlength`` can trail ``FLITS_IN`` by up to two flits.
    * - 0x028
      - ``RECORDS_DROPPED``
      - RO, core

@@ -61,7 +61,8 @@ of them in the port register slices and the staging queues (see Size).
        fetch slot (16 x 32 x 3 bits) and the done flag of each slice.
    * - Reply gather
      - Reads the fetch values from the owning slices' reply stores and packs
-       the reply flits. A slot is freed when the last flit is accepted.
+       the reply flits. A batch slot is freed when the last reply flit enters
+       the reply register slice.
    * - Port register slices
      - A two-entry register slice on every AXI channel of each memory port and
        on both streams, in the south band near the pins. The fixed burst
@@ -352,11 +353,13 @@ whole R channel in that cycle, which is why each lane queues two beats.
 Batch slots
 ~~~~~~~~~~~
 
-A batch holds its slot from its first flit to its reply. Counted like the lane
-budget this lifetime is about 350 cycles, and with queueing about 500. At line
-rate 2.976 x 350 = 1,042 records are in flight, which 16 slots carry only if a
-batch holds at least 1,042 / 16 = 65 records, or 16.3 flits. With a lifetime
-of 500 cycles the bound is 2.976 x 500 / 16 / 4 = 23.3 flits. Below about 17
+A batch holds its slot from the cycle the unpack takes its first flit out of
+the receive register slice until the last flit of its reply enters the reply
+register slice. Counted like the lane budget this lifetime is about 350
+cycles, and with queueing about 500. At line rate 2.976 x 350 = 1,042
+records are in flight, which 16 slots carry only if a batch holds at least
+1,042 / 16 = 65 records, or 16.3 flits. With a lifetime of 500 cycles the
+bound is 2.976 x 500 / 16 / 4 = 23.3 flits. Below about 17
 to 24 flits a batch, the 16 slots set the rate rather than the lanes. For
 example, 8-flit batches of 32 updates to one page give 16 x 32 / 350 = 1.46
 records a cycle. The line-rate figure is stated for longer batches, and the
