@@ -75,9 +75,10 @@ AXI4-Stream slave on ``core_clk``.
      - in
      - Batch tag, read on the first flit of a batch and ignored on the others.
 
-A batch is one packet of 1 to 64 flits. Flits beyond the 64th are dropped
-and mark the batch as overlength. The flit after one with ``rx_tlast`` starts a
-new batch.
+A batch is one packet of 1 to 64 flits. Flits beyond the 64th are accepted,
+counted in ``FLITS_IN`` and dropped. Their records change no memory, return
+nothing and are counted in no other counter, and they mark the batch as
+overlength. The flit after one with ``rx_tlast`` starts a new batch.
 
 Record format
 ~~~~~~~~~~~~~
@@ -118,7 +119,7 @@ Record format
      - New value of the word
    * - 0
      - empty
-     - Record ignored, not counted.
+     - With fetch 0, the record is ignored and not counted, whatever its reserved bits hold.
    * - 1
      - add
      - old + operand, modulo 2^64
@@ -181,7 +182,9 @@ Memory ports
 ------------
 
 Six AXI4 masters on ``core_clk``, ``mem0_`` to ``mem5_``. Port k carries the
-pages that hash to slice k.
+pages that hash to slice k. The slice of a page is
+``(page[11:0] ^ page[23:12] ^ page[27:24]) mod 6``, with ``page[27:24]``
+zero-extended to 12 bits.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +213,11 @@ context, so the memory may reorder responses across IDs and must keep them in
 order within one. ``rready`` and ``bready`` may be held low. A response other
 than OKAY sets ``ERR_STATUS.memory`` and counts in ``MEM_ERRORS``; the data
 returned is used as it is.
+
+A request takes its cache and protection fields from the configuration that
+the core held in the cycle before the slice's memory arbiter took the request
+from its lane. A request that waits toward the port keeps those fields when a
+new configuration is loaded.
 
 Within each port the south pins interleave read and write data by byte lane:
 ``rdata[7:0]``, ``wdata[7:0]``, ``wstrb[0]``, ``rdata[15:8]`` and so on, with
@@ -330,7 +338,7 @@ Registers
      - ``STATUS``
      - RO
      - 0x0
-     - Bit 0 ``configured``: the core holds the current configuration. Bit 1 ``busy``: a configuration transfer is open.
+     - Bit 0 ``configured``: the core has loaded a configuration since its last reset and ``busy`` is 0. It does not compare the core's configuration with ``CTRL`` and ``AXI_ATTR``, so after a fabric reset alone it reads 1 while they read their reset values. Bit 1 ``busy``: a configuration transfer is open.
    * - 0x010
      - ``ERR_STATUS``
      - RW1C
@@ -350,7 +358,7 @@ Registers
      - ``RECORDS_IN``
      - RO, core
      - 0
-     - Non-empty records accepted, malformed ones included. They are counted when their flit leaves the receive register slice (see `Flow control`_), so while the unpack holds flits back, ``RECORDS_IN``, ``RECORDS_DROPPED``, ``ERR_STATUS.format`` and ``ERR_STATUS.overlength`` can trail ``FLITS_IN`` by up to two flits.
+     - Records with an opcode other than 0 or with fetch set, malformed ones included. They are counted when their flit leaves the receive register slice (see `Flow control`_), so while the unpack holds flits back, ``RECORDS_IN``, ``RECORDS_DROPPED``, ``ERR_STATUS.format`` and ``ERR_STATUS.overlength`` can trail ``FLITS_IN`` by up to two flits.
    * - 0x028
      - ``RECORDS_DROPPED``
      - RO, core
@@ -370,17 +378,19 @@ Registers
      - ``LINES_READ``
      - RO, core
      - 0
-     - Line reads issued, over all ports.
+     - Line reads over all ports, counted when the slice's memory arbiter takes the request from its lane. Each port can have up to four read requests waiting between the arbiter and its pins, so in traffic the count can lead the AR handshakes. With no request waiting the two agree.
    * - 0x038
      - ``LINES_WRITTEN``
      - RO, core
      - 0
-     - Line writes issued, over all ports.
+     - Line writes over all ports, counted as ``LINES_READ`` is, at the AW request.
    * - 0x03C
      - ``MEM_ERRORS``
      - RO, core
      - 0
      - Line reads with a response other than OKAY on either beat (one count a line), and write responses other than OKAY, over all ports.
+
+Bits that the table does not list read 0, and writes to them are ignored.
 
 Counters are 32 bits wide and wrap. They live in the core domain and are reset
 by ``core_rst_n`` only. A counter read asks the core for a snapshot of that

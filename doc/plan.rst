@@ -370,10 +370,12 @@ corresponds to a batch life of about 450 to 490 cycles.
 Workload
 ~~~~~~~~
 
-The sustained bench workload (``+test=workload``) sends batches of 64 flits
-over eight pages of 32 updates each, in random order, with four fetch records
-a batch and a 96-cycle memory latency at the pins. It reports
-``updates_per_kcycle`` in steady state, and must reach 2,976.
+The sustained bench workload (``+test=workload``) sends batches of 64 flits.
+Each batch holds 32 updates to each of eight random pages at random word
+offsets, and its 256 records are shuffled into a random order over the whole
+batch, not grouped by page. Each batch has four fetch records, and the memory
+latency is 96 cycles at the pins. It reports ``updates_per_kcycle`` in steady
+state, and must reach 2,976.
 
 .. list-table::
    :header-rows: 1
