@@ -1,6 +1,8 @@
 # BENCH
 # Every run of the top bench, in the simulator (four states) and in Verilator (two states, as sign-off
-# builds it). A run passes when its last line is BENCH PASS.
+# builds it). A run passes when its last line is BENCH PASS. Poppy closes a run with a count of the
+# warnings that it left unprinted, and Verilator with report lines that start with a dash, so those
+# lines are left out.
 POPPY       ?= poppy
 VERILATOR   ?= verilator
 SIM_THREADS ?= 4
@@ -18,7 +20,7 @@ bench:
 	@fail=0; for run in $(BENCH_RUNS); do \
 	  $(POPPY) sim --threads 1 --top rae_tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
 	    +test=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/poppy/$$run.log 2>&1; \
-	  if tail -1 $(BENCH_DIR)/poppy/$$run.log | grep -q '^BENCH PASS' && \
+	  if grep -v '^poppy: warning: .* more like' $(BENCH_DIR)/poppy/$$run.log | tail -1 | grep -q '^BENCH PASS' && \
 	     ! grep -q '^ERROR' $(BENCH_DIR)/poppy/$$run.log; then echo "pass $$run"; \
 	  else echo "FAIL $$run: $$(grep -m1 -E 'BENCH FAIL|^ERROR' $(BENCH_DIR)/poppy/$$run.log)"; fail=1; fi; \
 	done; exit $$fail
@@ -28,7 +30,6 @@ $(BENCH_DIR)/verilator/Vrae_tb: $(BENCH_FILES) $(BENCH_MODELS) design.json $(wil
 	$(VERILATOR) --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module rae_tb \
 	  -Mdir $(@D) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
 
-# Verilator closes every run with report lines of its own, each starting with a dash.
 bench-verilator: $(BENCH_DIR)/verilator/Vrae_tb
 	@fail=0; for run in $(BENCH_RUNS); do \
 	  $< +test=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/verilator/$$run.log 2>&1; \
