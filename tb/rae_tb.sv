@@ -634,36 +634,67 @@ module rae_tb;
   endfunction
 
   // RUN: WORKLOAD
-  task automatic run_workload(bit short_batches);
+  localparam int WARM_UP_CYCLES = 8000;
+  localparam int WINDOW_CYCLES = 30000;
+
+  function automatic void send_workload_batch(int pages_per_batch);
     record_t   records [$];
     bit [27:0] pages [$];
-    int        batches;
-    int        flits_per_batch;
-    int        start_cycle;
-    int        start_records;
-    int        rate;
+    random_pages(pages, pages_per_batch);
+    random_batch(records, pages, 32, 4);
+    send_records(new_tag(), records);
+  endfunction
+
+  // The driver is topped up every cycle so that a flit is always offered.
+  int stream_idle_cycles;
+
+  task automatic workload_cycle();
+    while (rx_queue.size() < 128)
+      send_workload_batch(8);
+    @(posedge core_clk);
+    stream_idle_cycles += int'(rx_tvalid !== 1'b1);
+  endtask
+
+  task automatic run_workload(bit short_batches);
+    int start_cycle;
+    int start_records;
+    int rate;
 
     power_up();
-    batches = short_batches ? 48 : 36;
-    flits_per_batch = short_batches ? 8 : 64;
-    for (int batch = 0; batch < batches; batch++) begin
-      random_pages(pages, short_batches ? 1 : 8);
-      random_batch(records, pages, 32, 4);
-      send_records(new_tag(), records);
-    end
 
-    // Window after warm-up
-    wait_flits(flits_per_batch * batches / 4);
-    start_cycle = core_cycle;
-    start_records = records_accepted;
-    wait_flits(flits_per_batch * batches * 7 / 8);
-    rate = (records_accepted - start_records) * 1000 / (core_cycle - start_cycle);
-    $display("%0d updates accepted in %0d cycles", records_accepted - start_records,
-             core_cycle - start_cycle);
-    if (short_batches)
+    // Short batches, all queued at once
+    if (short_batches) begin
+      for (int batch = 0; batch < 48; batch++)
+        send_workload_batch(1);
+      wait_flits(48 * 8 / 4);
+      start_cycle = core_cycle;
+      start_records = records_accepted;
+      wait_flits(48 * 8 * 7 / 8);
+      rate = (records_accepted - start_records) * 1000 / (core_cycle - start_cycle);
+      $display("%0d updates accepted in %0d cycles", records_accepted - start_records,
+               core_cycle - start_cycle);
       $display("FIGURE short_batch_updates_per_kcycle %0d", rate);
-    else
+    end else begin
+
+      // Warm-up from the first flit
+      while (flits_accepted == 0)
+        workload_cycle();
+      start_cycle = core_cycle + WARM_UP_CYCLES;
+      while (core_cycle < start_cycle)
+        workload_cycle();
+
+      // Window
+      stream_idle_cycles = 0;
+      start_records = records_accepted;
+      while (core_cycle < start_cycle + WINDOW_CYCLES)
+        workload_cycle();
+      rate = (records_accepted - start_records) * 1000 / (core_cycle - start_cycle);
+      $display("window from core cycle %0d, %0d cycles, %0d updates accepted", start_cycle,
+               core_cycle - start_cycle, records_accepted - start_records);
+      if (stream_idle_cycles != 0)
+        fail($sformatf("receive stream empty in %0d cycles of the window", stream_idle_cycles));
       $display("FIGURE updates_per_kcycle %0d", rate);
+    end
     finish_run();
   endtask
 
