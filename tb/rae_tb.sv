@@ -698,6 +698,70 @@ module rae_tb;
     finish_run();
   endtask
 
+  // RUN: TWO PAGES
+  // Two pages of one slice alternate through full batches, so that each page fills while the other
+  // is held. A drain should then take up to 32 records of a page at about 0.8 line reads a record.
+  localparam int TWO_PAGE_MIN_RATE = 91;
+  localparam int TWO_PAGE_MAX_READS_PER_KRECORD = 900;
+
+  function automatic void send_two_page_batch(bit [27:0] first, bit [27:0] second);
+    record_t records [$];
+    for (int index = 0; index < 256; index++)
+      records.push_back(make_record(index % 2 ? second : first, 9'(random_below(512)), random_opcode(),
+                                    random_operand()));
+    send_records(new_tag(), records);
+  endfunction
+
+  task automatic two_page_cycle(bit [27:0] first, bit [27:0] second);
+    while (rx_queue.size() < 64)
+      send_two_page_batch(first, second);
+    @(posedge core_clk);
+    stream_idle_cycles += int'(rx_tvalid !== 1'b1);
+  endtask
+
+  task automatic run_two_pages();
+    bit [27:0] pages [$];
+    int        start_cycle;
+    int        start_records;
+    int        start_reads;
+    int        records_in_window;
+    int        reads_in_window;
+    int        rate;
+
+    power_up();
+    random_pages(pages, 2, random_below(6));
+
+    // Warm-up from the first flit
+    while (flits_accepted == 0)
+      two_page_cycle(pages[0], pages[1]);
+    start_cycle = core_cycle + 3000;
+    while (core_cycle < start_cycle)
+      two_page_cycle(pages[0], pages[1]);
+
+    // Window
+    stream_idle_cycles = 0;
+    start_records = records_accepted;
+    start_reads = lines_read;
+    while (core_cycle < start_cycle + 10000)
+      two_page_cycle(pages[0], pages[1]);
+    records_in_window = records_accepted - start_records;
+    reads_in_window = lines_read - start_reads;
+    rate = records_in_window * 1000 / (core_cycle - start_cycle);
+    $display("window from core cycle %0d, %0d cycles, %0d updates accepted, %0d lines read", start_cycle,
+             core_cycle - start_cycle, records_in_window, reads_in_window);
+    $display("FIGURE two_page_updates_per_kcycle %0d", rate);
+    if (stream_idle_cycles != 0)
+      fail($sformatf("receive stream empty in %0d cycles of the window", stream_idle_cycles));
+    if (rate < TWO_PAGE_MIN_RATE)
+      fail($sformatf("two pages of one slice: %0d updates per 1,000 cycles, below %0d", rate,
+                     TWO_PAGE_MIN_RATE));
+    if (reads_in_window * 1000 > TWO_PAGE_MAX_READS_PER_KRECORD * records_in_window)
+      fail($sformatf("two pages of one slice: %0d line reads for %0d records, above %0d.%0d a record",
+                     reads_in_window, records_in_window, TWO_PAGE_MAX_READS_PER_KRECORD / 1000,
+                     TWO_PAGE_MAX_READS_PER_KRECORD % 1000));
+    finish_run();
+  endtask
+
   // RUN: ORDERING
   task automatic run_ordering();
     record_t   records [$];
@@ -1615,6 +1679,7 @@ module rae_tb;
       "short_batches": run_workload(1);
       "ordering":      run_ordering();
       "one_slice":     run_one_slice();
+      "two_pages":     run_two_pages();
       "drains":        run_drains();
       "core_reset":    run_core_reset();
       "fabric_reset":  run_fabric_reset();
