@@ -479,6 +479,52 @@ module rae_tb;
       fail($sformatf("core reset held for %0d cycles, below the minimum of %0d", core_reset_edges,
                      CORE_RESET_CYCLES));
 
+  // PORTS CLOSED IN RESET
+  // The slices and the top's units leave reset six core edges after the pin (two in the
+  // synchronizer, four more), so no memory or stream handshake output may be high at those edges.
+  localparam int RESET_RELEASE_EDGES = 6;
+  int released_edges = RESET_RELEASE_EDGES;
+
+  function automatic string open_port_outputs();
+    string names;
+    names = "";
+    for (int port = 0; port < 6; port++) begin
+      if (mem_arvalid[port] !== 1'b0)
+        names = {names, $sformatf(" mem%0d_arvalid", port)};
+      if (mem_rready[port] !== 1'b0)
+        names = {names, $sformatf(" mem%0d_rready", port)};
+      if (mem_awvalid[port] !== 1'b0)
+        names = {names, $sformatf(" mem%0d_awvalid", port)};
+      if (mem_wvalid[port] !== 1'b0)
+        names = {names, $sformatf(" mem%0d_wvalid", port)};
+      if (mem_bready[port] !== 1'b0)
+        names = {names, $sformatf(" mem%0d_bready", port)};
+    end
+    if (rx_tready !== 1'b0)
+      names = {names, " rx_tready"};
+    if (rpl_tvalid !== 1'b0)
+      names = {names, " rpl_tvalid"};
+    return names;
+  endfunction
+
+  always @(posedge core_clk) begin
+    string names;
+    if (!core_rst_n)
+      released_edges <= 0;
+    else if (released_edges < RESET_RELEASE_EDGES)
+      released_edges <= released_edges + 1;
+    if (core_reset_seen && (core_rst_n ? released_edges < RESET_RELEASE_EDGES : core_reset_edges > 0)) begin
+      names = open_port_outputs();
+      if (names != "") begin
+        if (core_rst_n)
+          fail($sformatf("%s not low at core edge %0d after the reset release", names.substr(1, names.len() - 1),
+                         released_edges + 1));
+        else
+          fail($sformatf("%s not low in core reset", names.substr(1, names.len() - 1)));
+      end
+    end
+  end
+
   // The core reset is asserted and released away from the clock edge, as an asynchronous pin.
   task automatic core_reset_assert();
     @(posedge core_clk);
