@@ -6,7 +6,7 @@
 POPPY       ?= poppy
 VERILATOR   ?= verilator
 SIM_THREADS ?= 4
-BENCH_RUNS  ?= workload short_batches ordering one_slice core_reset fabric_reset backpressure malformed csr case
+BENCH_RUNS  ?= workload short_batches ordering one_slice two_pages core_reset fabric_reset backpressure malformed csr case
 BENCH_DIR   := build/tb
 BENCH_RTL    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_MODELS = tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v $(wildcard tb/cells/*.v)
