@@ -74,13 +74,14 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=short_batches",
       "+test=ordering",
       "+test=hold_release",
       "+test=one_slice",
+      "+test=two_pages",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=backpressure",

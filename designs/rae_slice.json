@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
