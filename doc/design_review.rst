@@ -291,3 +291,74 @@ requirements, the plan and the proposal alone. The findings:
 The change is not taken into the RTL. W7 blocks it, and W1, W2, W5 and W8
 must be closed first. The workload goal stays open in the pending list with
 2,574, its cause and the bound above.
+
+Table overflow rule and memory-port readies
+-------------------------------------------
+
+The overflow drain of the open-page table and the gating of the memory
+ports' readies after a core reset (see RTL freeze in the specification) were
+reviewed by a reviewer with no part in them, from the requirements, the plan,
+the change and the RTL. The reviewer worked the cases in the project's cycle
+model and in the bench on copies of both RTL versions. No deadlock, loss of
+order or lost transfer was found: a drained entry always frees, since the
+lanes, the memory, the write responses and the reply writes never wait on the
+table, a close marker, a batch slot or the gather. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 25 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - A page that appears in every 64-flit batch drains at each close
+       marker with that batch's few records, and each drain waits for the
+       page's hold of about 230 cycles while batches arrive every 86. Its
+       drains fill the table and the receive stream then moves about one
+       batch per hold: 1,094 updates per 1,000 cycles with one record of the
+       page a batch, 996 with eight, against 2,101 without it (805 and 342
+       under the rule before). The change neither causes nor mends it.
+     - high
+     - Not fixed. A marker could leave open the entry of a page whose
+       earlier drain still waits in dispatch, and drain it when that drain
+       is handed out. The limit is stated in the specification and stays
+       open.
+     - none yet
+   * - T2
+     - With 17 or more pages streamed into one slice in turn, the table is
+       all open at each new page, and the oldest entry belongs to the page
+       that comes next, so every drain holds one record (17 pages take
+       20,363 cycles against 3,505 for 16), under both rules.
+     - medium
+     - The specification states the limit. A larger table would be needed,
+       and the requirements fix 16 pages.
+     - none yet
+   * - T3
+     - No bench run failed without the table change.
+     - medium
+     - The ``two_pages`` run streams two pages into one slice and fails
+       below 91 updates per 1,000 cycles.
+     - ``two_pages``
+   * - T4
+     - No bench check failed without the ready gating, since the memory
+       model offers nothing in the four edges after the release.
+     - medium
+     - The bench checks that every memory port's valids and readies stay
+       low until six ``core_clk`` edges after the pin is released.
+     - ``core_reset``
+   * - T5
+     - The ``drains`` and ``random`` runs are in neither run list, and under
+       the new rule the held-page part of ``drains`` no longer reaches two
+       waiting drains of one page. ``ordering`` still reaches eight.
+     - low
+     - Not changed. Drain order stays covered by ``ordering``.
+     - ``ordering``
+   * - T6
+     - The RTL freeze section named layouts for which no run record existed
+       yet.
+     - low
+     - The records of the layouts from the freeze commit are in ``runs/``.
+     - ``runs/``

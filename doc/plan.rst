@@ -140,9 +140,23 @@ none would free, does the oldest open entry drain to make room (an overflow
 drain). We never drain an open entry while another entry is drained, because
 that entry frees once its lane has read it, and an open entry of a page
 whose earlier entries wait behind the page's hold would gain nothing from
-being split. A page streamed without a break is therefore applied 32 records
-a drain, one context at a time, at about 32 / 350 = 91 updates per 1,000
-cycles for each such page.
+being split. Up to 16 pages streamed into one slice without a break are
+therefore applied 32 records a drain, one context at a time, at about
+32 / 350 = 91 updates per 1,000 cycles for each such page.
+
+Two limits remain, under this rule and the one before it:
+
+- With 17 or more pages streamed into one slice in turn, the table is all
+  open when each new page arrives, and the entry that drains is that of the
+  page that comes next, so every drain holds one record (about 50 updates per
+  1,000 cycles, measured in a design review run of 17 pages).
+- A page that appears in every batch drains at each close marker, with only
+  that batch's records of the page, and each of these drains waits for the
+  page's hold. When batches come faster than the hold ends, the page's
+  drains fill the table, and the whole receive stream then moves one batch
+  per hold (about 1,000 to 1,100 updates per 1,000 cycles with one to eight
+  records of such a page in each 64-flit batch, against 2,100 without it,
+  measured in the same review). This is open.
 
 Bucket store and write skid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
