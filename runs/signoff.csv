@@ -2,18 +2,18 @@ name,figure,value
 rae_slice,bench_cycles,4365
 rae_slice,bench_short_batch_updates_per_kcycle,1008
 rae_slice,bench_updates_per_kcycle,2574
-rae_slice,cell_area_um2,22995.4
-rae_slice,core_area_um2,43650.4
-rae_slice,die_area_um2,45475.6
+rae_slice,cell_area_um2,23041.4
+rae_slice,core_area_um2,43563.6
+rae_slice,die_area_um2,45387
 rae_slice,excepted_endpoints,0
 rae_slice,exceptions,4
-rae_slice,hold_slack_ns,0.002312
+rae_slice,hold_slack_ns,0.003057
 rae_slice,period_ns,0.952
-rae_slice,power_mw,155.739
-rae_slice,setup_slack_ns,0.009447
-rae_slice,synth_cells,92049
-rae_slice,timed_endpoints,145514
-rae_slice,wire_length_um,1.04038e+06
+rae_slice,power_mw,155.965
+rae_slice,setup_slack_ns,0.008637
+rae_slice,synth_cells,91836
+rae_slice,timed_endpoints,145510
+rae_slice,wire_length_um,1.03714e+06
 rae_top,bench_cycles,4365
 rae_top,bench_short_batch_updates_per_kcycle,1008
 rae_top,bench_updates_per_kcycle,2574
