@@ -210,8 +210,9 @@ a bench test, and each is now part of the specification.
 Bucket store bank arbitration
 -----------------------------
 
-The sustained workload reaches 2,574 updates per 1,000 cycles on the bench
-against 2,976. We measured where the cycles go in the cycle model of the
+At this review the bench's earlier measurement window gave 2,574 updates
+per 1,000 cycles against 2,976 (2,501 in the steady-state window of the
+RTL freeze). We measured where the cycles go in the cycle model of the
 reference model (``WorkloadModel``), fed with the bench's own ``workload``
 stimulus, which gives 2,562. With the lanes reading pairs in every cycle, the
 bucket store settles into two pair reads and two writes in four cycles, and
@@ -290,7 +291,7 @@ requirements, the plan and the proposal alone. The findings:
 
 The change is not taken into the RTL. W7 blocks it, and W1, W2, W5 and W8
 must be closed first. The workload goal stays open in the pending list with
-2,574, its cause and the bound above.
+its steady-state figure and cause.
 
 Table overflow rule and memory-port readies
 -------------------------------------------

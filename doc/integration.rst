@@ -314,7 +314,7 @@ by the current floorplan scripts.
      - Revised outline
    * - Die
      - 751.086 x 536.490 um
-     - 751.086 x 515.160 um (96.02%)
+     - 751.086 x 514.890 um (95.97%, 1,907 rows)
    * - South band
      - 84.24 um
      - 84.24 um
@@ -329,9 +329,9 @@ by the current floorplan scripts.
      - y from 298.08 to 503.28 um
    * - North band
      - 28.89 um
-     - 11.88 um
-   * - Slice columns, 221.616 um wide
-     - west edges at x = 32.832, 264.384 and 495.936 um
+     - 11.61 um
+   * - Slice columns, 221.184 um wide
+     - west edges at x = 33.696, 264.816 and 495.936 um
      - the same
    * - Vertical channels
      - 9.936 um
@@ -415,7 +415,7 @@ placed on the die boundary.
      - 86
      - M5, 0.024 x 0.300 um
      - x from 355.164 to 395.964 um, 0.48 um apart
-     - same x, 21.330 um lower with the edge, same order
+     - same x, 21.600 um lower with the edge, same order
    * - West
      - 534
      - M4, 0.300 x 0.024 um

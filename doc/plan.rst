@@ -399,6 +399,10 @@ batch, not grouped by page. Each batch has four fetch records, and the memory
 latency is 96 cycles at the pins. It reports ``updates_per_kcycle`` in steady
 state, and must reach 2,976.
 
+It counts the updates accepted at the receive port over 30,000 cycles after
+a warm-up of 8,000, with the receive stream kept full, and fails if the
+stream runs empty in the window.
+
 .. list-table::
    :header-rows: 1
 
@@ -406,26 +410,37 @@ state, and must reach 2,976.
      - Figure
      - Measured
      - Required
-   * - ``workload``, commit 993efac
+   * - ``workload``, RTL freeze, sign-off bench, seed 1
      - ``updates_per_kcycle``
-     - about 2,560
+     - 2,501
      - 2,976
-   * - ``workload``, earlier RTL and other seeds
+   * - ``workload``, seeds 1 to 4, both simulators
      - ``updates_per_kcycle``
-     - 2,490 to 2,600
+     - 2,396 to 2,533
      - 2,976
+   * - ``two_pages``, two pages of one slice alternating
+     - ``two_page_updates_per_kcycle``
+     - 198 to 204
+     - 91
    * - ``short_batches``, 8 flits to one page
      - ``short_batch_updates_per_kcycle``
-     - about 1,040 to 1,140
+     - about 1,010
      - none, below the slot bound
 
-The workload misses line rate by about 14%, and this is open. The lanes are
-not the limit, since they are idle most of the time. The open-page table
-holds its next record while the bucket store's write skid is full and the
-lanes' pair reads take both banks (see Bucket store and write skid), and
-page hashing loads the slices unevenly, which adds to the stalls of the
-busiest table. The next step is to change how the bucket store's banks are
-shared between the table's writes and the lanes' pair reads.
+The workload misses line rate by about 16%, and this is open. The lanes are
+not the limit, since they are idle most of the time. Each batch spreads its
+eight pages over the six slices by the hash, so within a batch one slice
+often receives three or four pages while another receives none. The busiest
+slice then holds more records than its 32-entry ingress FIFO and its
+staging queue can take, and the receive stream waits for it while the other
+slices run dry. The open-page table of that slice also holds its next
+record while the bucket store's write skid is full and the lanes' pair
+reads take both banks (see Bucket store and write skid). In the cycle
+model, pages spread evenly by hand reach 3,007 to 3,042, and an ingress FIFO
+of 128 records reaches 3,042 to 3,096; that FIFO costs about 8,600 flops a
+slice, which the slice's area goal does not allow. Sharing the bucket
+store's banks differently gains less than 15% in the model (see Bucket
+store bank arbitration in the design review).
 
 Protocol models
 ---------------
@@ -688,7 +703,8 @@ grid with a 2.16 um margin to the outline. For the netlist of
 26,613 um2. The macros take 7,584 um2 of it, which leaves about 19,000 um2 for
 about 90,600 cells, or 0.21 um2 a cell. The lane's R beat queue brought the
 netlist to 92,067 cells, and the outline to 221.62 x 205.20 um
-(``slice-place-4``), which places at 64.1%.
+(``slice-place-4``), which places at 64.1%. The netlist of the RTL freeze has
+91,854 cells and an outline of 221.18 x 205.20 um (``slice-route-5``).
 
 The outline is computed from the netlist, so it moves with the RTL, and the
 die follows from the slice abstract. The first estimate of 160 x 147 um
