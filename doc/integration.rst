@@ -340,13 +340,12 @@ by the current floorplan scripts.
 What the strip cost
 ~~~~~~~~~~~~~~~~~~~
 
-Both outlines built by the same scripts at commit 9c109a6 (``top-route-20d``
-and ``top-rev-route-15b``), on the slice with its south pins spread over
-its edge, timed by the sign-off command's groups (``top-signoff-12`` and
-``top-rev-signoff-6``); IR from the last runs that measured it
-(``top-signoff-9`` on ``top-route-19e``, ``top-rev-signoff-2`` on
-``top-rev-route-7``, the same grid). Estimates: the SRAMs have typical
-views only.
+Both outlines built by the same scripts at commit f24a033 from the RTL
+freeze (``top-route-21`` and ``top-rev-route-16``), timed by the sign-off
+command (the whole run ``top-signoff-16`` and the slack and electrical
+groups ``top-rev-signoff-8``); IR from the last runs that measured it
+(``top-signoff-16``, and ``top-rev-signoff-2`` on ``top-rev-route-7``).
+Estimates: the SRAMs have typical views only.
 
 .. list-table::
    :header-rows: 1
@@ -358,36 +357,37 @@ views only.
      - 12.96 um, 10 um of rows (receivers, repeaters)
      - 8.64 um, none
    * - Setup, func, SS / TT / FF
-     - +7.4 / +126.8 / +188.7 ps
-     - -25.1 / +122.0 / +183.7 ps
+     - +5.1 / +139.2 / +203.6 ps
+     - -40.9 / +124.9 / +192.2 ps
    * - Setup, shift, SS / TT / FF
-     - +2,579.3 / +3,998.9 / +4,742.4 ps
-     - +2,681.3 / +4,062.8 / +4,692.3 ps
+     - +3,492.4 / +4,545.3 / +5,072.7 ps
+     - +2,088.8 / +3,651.5 / +4,463.0 ps
    * - Hold, both modes, SS / TT / FF
-     - +15.7 / +11.3 / +4.6 ps
-     - +12.7 / +11.1 / +2.9 ps
+     - +11.9 / +10.6 / +0.2 ps
+     - +10.2 / +11.1 / +4.3 ps
    * - Slew pins over 320 ps, SS
-     - 62
-     - 110
+     - 75
+     - 94
    * - Global-route wire length (the flow's route stage)
-     - 3,264,399 um
-     - 3,202,019 um
+     - 3,189,031 um
+     - 3,190,393 um
    * - Global-route overflow (the flow's route stage)
-     - 411 edges
-     - 423 edges
+     - 55 tracks
+     - 418 tracks
    * - IR drop at the slices' centres, VDD / VSS
-     - 2.50% / 2.56%
+     - 2.54% / 2.61%
      - 2.47% / 2.56%
 
 The revised outline loses the horizontal channel's rows, so its back-row
 outputs have their receivers in the band, and its CSR block sits under a
-shrunken north band (30 of its slew pins). Its setup misses by 25.1 ps on
-one configuration wire from the south band to the north-east slice, which
-the flow reads at +7.0 ps; on the layouts before the slice's pins were
-spread (``top-route-19e`` and ``top-rev-route-14e``) both outlines met setup,
-at +5.4 and +1.8 ps. The flow's repair moves by a few picoseconds on small
-changes, so the slew pins and the CSR block are the costs of the outline
-that these runs show plainly; the setup miss may be one too.
+shrunken north band (32 of its slew pins). Its setup misses by 40.9 ps on
+one counter of ``u_core_config``, two of whose bits the placer put in the
+north band, about 450 um from the rest; the base keeps every bit in the
+south band. The flow's repair and placement move by a few picoseconds and
+cells on small changes, so the slew pins and the CSR block are the costs of
+the outline that these runs show plainly, and the setup miss is a placement
+fault. A hard blockage over the north band outside the CSR block should
+remove it, but has not been tried.
 
 Pins
 ----

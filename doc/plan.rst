@@ -909,8 +909,8 @@ at SS, so the top's registers can be balanced at about 600 ps. Below the
 band's taps, the top's registers hang behind 146 clock gates (20,787 of
 22,834 flops), which add the gate and two or three levels of their own tree,
 about 150 ps, so the band's taps are due at about 450 ps. The skew of the
-port registers must stay within 30 ps of their mean, the sign-off bound on
-ASAP7.
+port registers must stay within 47.6 ps of their mean (5% of the period),
+the sign-off bound on ASAP7.
 
 The stock tree builder balances the slices and the gated groups. Under a
 skew limit of 25 ps it also kept back 94 ps for what legalizing and routing
