@@ -386,8 +386,8 @@ north band, about 450 um from the rest; the base keeps every bit in the
 south band. The flow's repair and placement move by a few picoseconds and
 cells on small changes, so the slew pins and the CSR block are the costs of
 the outline that these runs show plainly, and the setup miss is a placement
-fault. A hard blockage over the north band outside the CSR block should
-remove it, but has not been tried.
+fault. Keeping the counter's logic in the band should remove it; that has
+not been built.
 
 Pins
 ----
