@@ -119,3 +119,14 @@ flat-20b,2026-12-24,9e90891,rae_top,flat,,,5.72,,4.03,,,"own flat timing on top-
 top-signoff-13,2026-12-24,9c109a6,rae_top,signoff,,,,,,,,"lvs and routing on top-route-20d: lvs 7 of 7 and routing 6 of 6 pass, signal wire 3023100 um; estimates"
 ci-9c109a6,2026-12-24,9c109a6,all,ci,,,,,,,,"CI on a clean clone with an empty HOME: pass in 2300 s beside an lvs run; slice-route-4, top-route-20d and top-rev-route-15b rebuilt with equal DEFs; equivalence, scan shift, pin check and mutant checks pass"
 top-signoff-14,2026-12-24,3c64a65,rae_top,signoff,,,,,,,,"power and ir alone on top-route-20d: slices counted with their Liberty power only (46.2 mW in all), because the slice's own run lay in another folder; the ir pass is no result and the IR rows stay"
+slice-route-5,2026-12-24,f24a033,rae_slice,final,91854,,0.00,0.00,4.84,10,0,"RTL freeze 0c00e8b (overflow drain only with every entry open); die 221.184 x 205.2 um; global-route overflow 10, wire 1311880 um; rebuilt at d65d0dd with an equal DEF; estimates"
+top-route-21,2026-12-24,f24a033,rae_top,final,69115,,0.00,0.00,8.03,55,0,"RTL freeze 0c00e8b (memory-port readies held through the unit reset); global-route overflow 55 (411 in top-route-20d), wire 3189031 um; SLVT 2.34%; rebuilt at d65d0dd with an equal DEF; estimates"
+top-rev-route-16,2026-12-24,f24a033,rae_top_rev,final,,,0.00,0.00,7.99,418,0,"revised die rounded down to 1907 rows (514.890 um, 95.974%); global-route overflow 418, wire 3190393 um; SLVT 3.39%; rebuilt at d65d0dd with an equal DEF; estimates"
+slice-signoff-8,2026-12-24,afa59b2,rae_slice,signoff,,,8.6,,3.1,,,"whole run with --record on slice-route-5, with the bench before its steady-state window: SIGNOFF PASS, 28 passed; 155.97 mW; superseded by slice-signoff-9; estimates"
+top-signoff-15,2026-12-24,f24a033,rae_top,signoff,,,5.1,,0.18,,,"slack and electrical on top-route-21: slack 42 of 42 pass (TT +139.2, FF +203.6 ps); slew 75/71/70 pins, worst 0.401 ns at load_slew39939/A; estimates"
+top-rev-signoff-7,2026-12-24,f24a033,rae_top_rev,signoff,,,-40.9,,4.3,,,"slack and electrical on top-rev-route-16: setup -40.9 ps on 3 endpoints (u_core_config.counter[50] to counter[62]); slew 94/92/91 pins, worst 0.75 ns at u_csr/rebuffer35433/A; estimates"
+ci-d65d0dd,2026-12-25,d65d0dd,all,ci,,,,,,,,"CI on a clean clone with an empty HOME: pass in 2194 s beside the slice's whole run; slice-route-5, top-route-21 and top-rev-route-16 rebuilt with equal DEFs; equivalence of three layout netlists, scan shift, pin check; bench 2501 per kcycle; mutants top 27/30 and 19/20, slice 28/30 and 18/20"
+slice-signoff-9,2026-12-25,d65d0dd,rae_slice,signoff,,,8.6,,3.1,,,"whole run with --record on slice-route-5 (4957 s at -j 4): SIGNOFF PASS, 28 passed; 157.69 mW; bench 2501 per kcycle in steady state; estimates"
+top-rev-signoff-8,2026-12-25,d65d0dd,rae_top_rev,signoff,,,-40.9,,4.3,,,"slack and electrical on the rebuilt top-rev-route-16: the figures of top-rev-signoff-7 (setup -40.9 ps on 3 endpoints, TT +124.9 ps; slew 94/92/91 pins); estimates"
+top-signoff-16,2026-12-25,d65d0dd,rae_top,signoff,69109,,5.1,,0.18,,,"whole run with --record on top-route-21 (7321 s at -j 10): SIGNOFF OPEN, 26 passed; open ir (tool rows 2.544%/2.611%), electrical (slew 75/71/70) and goals (2501 against 2976); drc, lvs, routing, clocks, sdc, slack, power (999.05 mW) and mutants pass; estimates"
+top-rev-signoff-9,2026-12-25,8c84ada,rae_top_rev,signoff,,,,,,,,"routing and lvs on top-rev-route-16 (1556 s at -j 8): lvs 7 of 7 and routing 6 of 6 pass, signal wire 2935800 um; estimates"
