@@ -196,13 +196,16 @@ revised top, one in the base.
 Two trials on the revised top, in a scratch checkout and build folder,
 were stopped at placement:
 
-- A hard blockage over the north band beside the CSR block stops
-  placement's check (DPL-0033), since the rows' end caps and taps lie under
+- A hard blockage over the north band beside the CSR block fails
+  placement's legality check, since the rows' end caps and taps lie under
   it.
 - Moving every placed cell in that part of the north band down into the
-  band, after global placement and again after repair (305 and 1,177
-  cells), took the placement stage's setup slack from -75 to -730 ps: most
-  of those cells are repair buffers of the wires along the north band.
+  band, after global placement and again after repair, took the placement
+  stage's setup slack from -75 to -730 ps. Global placement leaves about
+  300 cells there (305 in the trial), which legalization otherwise moves
+  to nearby rows, so that nine stay in the layout of record; pulled 450 um
+  south, they lengthened their wires, and the second pass found 1,177
+  cells there.
 
 A fix must move only the counter's logic, for example by a guide for
 ``u_core_config`` in the band; it has not been built.
