@@ -159,7 +159,7 @@ of the top, each built the same way. Last come the equivalence of each
 layout netlist with the RTL, a shift through every scan chain and the pin
 check of the two outlines. The route check fails on router violations,
 wiring faults, negative slack, unconstrained endpoints and unmatched
-constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME passed in 37 minutes (2,194 s) at commit d65d0dd, beside a sign-off run of the slice on the same machine, and rebuilt `slice-route-5`, `top-route-21` and `top-rev-route-16` with DEFs equal byte for byte to those of record; the equivalence of all three layout netlists (EQUIVALENT), the scan shift through every chain, the pin check and the bench, coverage and mutant checks at both levels passed there. Later commits change only records, documents and the pending list.
+constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME passed in 37 minutes (2,194 s) at commit d65d0dd, beside a sign-off run of the slice on the same machine, and rebuilt `slice-route-5`, `top-route-21` and `top-rev-route-16` with DEFs equal byte for byte to those of record; the equivalence of all three layout netlists (EQUIVALENT), the scan shift through every chain, the pin check and the bench, coverage and mutant checks at both levels passed there. CI passed again at 8bb2724, after the pending list's new rows, in 31 minutes (1,842 s) on an idle machine, with the same DEFs. Later commits change only records and documents.
 
 | Target | What it does |
 |---|---|
