@@ -556,7 +556,13 @@ What the neighbour provides
 - On each memory port, an AXI4 slave that takes line reads and writes of two
   256-bit INCR beats with every strobe set. It may reorder responses across
   IDs and must keep them in order within one ID. The throughput figures of
-  the specification assume 96 cycles of memory latency at the pins.
+  the specification assume 96 cycles of memory latency at the pins and a
+  memory that, whenever responses of several IDs are due, answers one of
+  those IDs chosen at random. A memory that answers the oldest ready request
+  first gets less: 2,268 to 2,492 updates per 1,000 cycles on the sustained
+  workload, against 2,429 to 2,614 on the same 20 seeds (``bench-probe-1``),
+  and for eight pages streamed into one slice 409 to 416 in all, against
+  566 to 576 (specification, Open-page table).
 - On the receive stream, batches of 1 to 64 flits with the batch tag in
   ``rx_tuser`` on the first flit. On the reply stream, ``rpl_tready`` may be
   held low for any time.

@@ -141,8 +141,59 @@ drain). We never drain an open entry while another entry is drained, because
 that entry frees once its lane has read it, and an open entry of a page
 whose earlier entries wait behind the page's hold would gain nothing from
 being split. Up to 16 pages streamed into one slice without a break are
-therefore applied 32 records a drain, one context at a time, at about
-32 / 350 = 91 updates per 1,000 cycles for each such page.
+therefore applied in full drains of up to 32 records, at 0.76 to 0.89 line
+reads a record. A page has one drain in a lane at a time, 32 records in a
+drain's life of 300 to 350 cycles, so each such page is applied at 92 to
+105 updates per 1,000 cycles while the slice receives up to four of them.
+More pages share the slice's three lanes of two contexts, and each gets
+less: the slice's rate in all stays between about 330 and 580. No requirement
+gives a figure for such a stream. Measured in ``bench-probe-1``, in updates
+per 1,000 cycles, with a memory that answers the oldest ready request first
+and with one that picks a random ready ID (as the bench's memory does):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pages into one slice
+     - In all, oldest request first
+     - A page, oldest request first
+     - In all, random ready ID
+   * - 1
+     - 102 to 105
+     - 102 to 105
+     - 102 to 104
+   * - 2
+     - 201 to 211
+     - 100 to 105
+     - 198 to 204
+   * - 3
+     - 276 to 287
+     - 92 to 95
+     - 275 to 287
+   * - 4
+     - 402 to 407
+     - 100 to 101
+     - 389 to 403
+   * - 5
+     - 383
+     - 76
+     - 400 to 409
+   * - 6
+     - 358 to 360
+     - 59 to 60
+     - 409 to 421
+   * - 8
+     - 409 to 416
+     - 51 to 52
+     - 566 to 576
+   * - 12
+     - 463 to 470
+     - 38 to 39
+     - 410 to 431
+   * - 16
+     - 340 to 344
+     - 21
+     - 326 to 332
 
 Two limits remain, under this rule and the one before it:
 
@@ -396,8 +447,10 @@ The sustained bench workload (``+test=workload``) sends batches of 64 flits.
 Each batch holds 32 updates to each of eight random pages at random word
 offsets, and its 256 records are shuffled into a random order over the whole
 batch, not grouped by page. Each batch has four fetch records, and the memory
-latency is 96 cycles at the pins. It reports ``updates_per_kcycle`` in steady
-state, and must reach 2,976.
+latency is 96 cycles at the pins. Whenever responses of several IDs are due,
+the bench's memory answers one of those IDs chosen at random, and every
+figure of this section but the last row of the table assumes that order. It
+reports ``updates_per_kcycle`` in steady state, and must reach 2,976.
 
 It counts the updates accepted at the receive port over 30,000 cycles after
 a warm-up of 8,000, with the receive stream kept full, and fails if the
@@ -426,8 +479,21 @@ stream runs empty in the window.
      - ``short_batch_updates_per_kcycle``
      - about 1,010
      - none, below the slot bound
+   * - ``workload``, seeds 1 to 20, four-state simulator, random ready ID
+       (``bench-probe-1``)
+     - ``updates_per_kcycle``
+     - 2,429 to 2,614
+     - 2,976
+   * - ``workload``, seeds 1 to 20, four-state simulator, a memory that
+       answers the oldest ready request first (``bench-probe-1``)
+     - ``updates_per_kcycle``
+     - 2,268 to 2,492
+     - 2,976
 
-The workload misses line rate by about 16%, and this is open. The lanes are
+The workload misses line rate by about 16%, and this is open. A memory that
+answers in order across IDs, which AXI allows as much as any other order,
+takes about 4% more from it (106 updates per 1,000 cycles at the median of
+20 seeds, with a median of about 2,410). The lanes are
 not the limit, since they are idle most of the time. Each batch spreads its
 eight pages over the six slices by the hash, so within a batch one slice
 often receives three or four pages while another receives none. The busiest
