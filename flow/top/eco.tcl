@@ -173,7 +173,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     set margin [expr {$from_port ? $port_hold_margin : $hold_margin}]
     set short [expr {$margin - [get_property $path_end slack]}]
-    set count [expr {min($chain_limit, int(ceil($short / $buffer_delay)), int(($setup_slack - 40.0) / 25.0))}]
+    # An end with no setup check has a setup slack of about 1e30, so the
+    # bound is taken as a real number before it becomes a count.
+    set count [expr {int(min($chain_limit, ceil($short / $buffer_delay), floor(($setup_slack - 40.0) / 25.0)))}]
     lappend pins $pin [expr {max(1, $count)}]
   }
   if {![llength $pins]} {

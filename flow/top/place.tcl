@@ -209,6 +209,127 @@ foreach {x_low y_low x_high y_high} [list \
 # the pins.
 global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pad_right 1
 
+# COUNTER CELLS OUT OF THE NORTH BAND
+# Global placement does not honour the soft blockages. In the revised outline
+# it left two bits of the core's event counters and gates of their carry
+# logic north of the band, and legalization took them on to the north band
+# east of the CSR block, about 450 um from the rest of the counters; the
+# carry path then missed setup by 41 ps at sign-off (top-rev-route-16).
+# Counter cells found north of the band go back into it, with every cell
+# north of the band that links to them, directly or through other such cells,
+# and to no slice pin, port or guided cell. Nets of more than 32 pins, such
+# as the scan enable, count for neither. Other cells there stay: moving all
+# of the north band's cells lengthened their wires (a trial on the revised
+# outline). The base outline keeps the placement that its sign-off judged
+# (top-route-21, where the counters meet setup), so the step runs in the
+# revised outline only.
+proc north_counter_cells {} {
+  upvar block block band_top band_top
+  set selected [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
+      continue
+    }
+    if {[lindex [$inst getLocation] 1] >= $band_top && [regexp {^u_core_config\.} [$inst getName]]} {
+      dict set selected [$inst getId] $inst
+    }
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $selected [$inst getId]] || [[$inst getMaster] isBlock] ||
+          [[$inst getMaster] getType] ne "CORE" || [$inst getRegion] ne "NULL" ||
+          [lindex [$inst getLocation] 1] < $band_top} {
+        continue
+      }
+      set inside 1
+      set linked 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+          continue
+        }
+        if {[llength [$net getBTerms]]} {
+          set inside 0
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer eq $inst} {
+            continue
+          }
+          if {[dict exists $selected [$peer getId]]} {
+            set linked 1
+          } elseif {[[$peer getMaster] isBlock] || [$peer getRegion] ne "NULL"} {
+            set inside 0
+          }
+        }
+        if {!$inside} {
+          break
+        }
+      }
+      if {$inside && $linked} {
+        dict set selected [$inst getId] $inst
+        set grown 1
+      }
+    }
+  }
+  return [dict values $selected]
+}
+
+# Each cell goes to the middle of its neighbours in the band, so that cells
+# next to the band go first and the rest follow them. What has no neighbour
+# in the band after that goes to the middle of the counters.
+proc pull_counter_south {} {
+  upvar block block band_top band_top
+  set left [north_counter_cells]
+  set count [llength $left]
+  set fallback 0
+  while {[llength $left]} {
+    set waiting {}
+    foreach inst $left {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          lassign [[$other getInst] getLocation] x y
+          if {[$other getInst] ne $inst && ![[[$other getInst] getMaster] isBlock] && $y < $band_top} {
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {![llength $xs] && !$fallback} {
+        lappend waiting $inst
+        continue
+      }
+      if {![llength $xs]} {
+        foreach other [$block getInsts] {
+          lassign [$other getLocation] x y
+          if {$y < $band_top && [regexp {^u_core_config\.} [$other getName]]} {
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      $inst setLocation [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}] \
+        [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+    }
+    set fallback [expr {[llength $waiting] == [llength $left]}]
+    set left $waiting
+  }
+  puts "moved $count counter cells from north of the band into it"
+}
+
+set outline [expr {[info exists ::env(TOP_OUTLINE)] ? $::env(TOP_OUTLINE) : "base"}]
+if {$outline eq "revised"} {
+  pull_counter_south
+}
+
 # SCAN STITCH
 source $common_dir/scan_stitch.tcl
 scan_stitch {{core_clk 240 23} {fabric_clk 263 1}}
