@@ -560,7 +560,8 @@ What the neighbour provides
   memory that, whenever responses of several IDs are due, answers one of
   those IDs chosen at random. A memory that answers the oldest ready request
   first gets less: 2,268 to 2,492 updates per 1,000 cycles on the sustained
-  workload, against 2,429 to 2,614 on the same 20 seeds (``bench-probe-1``),
+  workload, against 2,396 to 2,614 on the same 20 seeds in both simulators
+  (2,457 against 2,501 on the sign-off bench's seed 1, ``bench-probe-1``),
   and for eight pages streamed into one slice 409 to 416 in all, against
   566 to 576 (specification, Open-page table).
 - On the receive stream, batches of 1 to 64 flits with the batch tag in

@@ -479,21 +479,22 @@ stream runs empty in the window.
      - ``short_batch_updates_per_kcycle``
      - about 1,010
      - none, below the slot bound
-   * - ``workload``, seeds 1 to 20, four-state simulator, random ready ID
+   * - ``workload``, seeds 1 to 20, both simulators, random ready ID
        (``bench-probe-1``)
      - ``updates_per_kcycle``
-     - 2,429 to 2,614
+     - 2,396 to 2,614
      - 2,976
-   * - ``workload``, seeds 1 to 20, four-state simulator, a memory that
-       answers the oldest ready request first (``bench-probe-1``)
+   * - ``workload``, seeds 1 to 20, both simulators, a memory that answers
+       the oldest ready request first (``bench-probe-1``; 2,457 on the
+       sign-off bench, seed 1)
      - ``updates_per_kcycle``
      - 2,268 to 2,492
      - 2,976
 
 The workload misses line rate by about 16%, and this is open. A memory that
 answers in order across IDs, which AXI allows as much as any other order,
-takes about 4% more from it (106 updates per 1,000 cycles at the median of
-20 seeds, with a median of about 2,410). The lanes are
+takes about 4% more from it (106 and 116 updates per 1,000 cycles at the
+median of 20 seeds in the two simulators, with medians of 2,412 and 2,380). The lanes are
 not the limit, since they are idle most of the time. Each batch spreads its
 eight pages over the six slices by the hash, so within a batch one slice
 often receives three or four pages while another receives none. The busiest

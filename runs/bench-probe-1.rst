@@ -4,9 +4,11 @@ Memory response order and pages streamed into one slice
 ``bench-probe-1`` measured two things that the kept bench runs do not: the
 sustained workload with a memory that answers in order across IDs, and the
 rate of a slice that receives a stream of 1 to 17 pages. It ran on the RTL
-freeze (0c00e8b, unchanged at 18c698f) in the four-state simulator, on a
-scratch copy of the bench with the patch below. The patch is not part of
-the bench, and no kept run or check uses it.
+freeze (0c00e8b, unchanged at 18c698f) on a scratch copy of the bench with
+the patch below: every run in the four-state simulator, and the workload
+also in Verilator, built as ``make bench-verilator`` builds the bench (two
+states). The patch is not part of the bench, and no kept run or check uses
+it.
 
 Setup
 -----
@@ -41,21 +43,42 @@ Workload
    :header-rows: 1
 
    * - Memory order
+     - Simulator
      - Seeds
      - Updates per 1,000 cycles
      - Median
+     - Seed 1
    * - random ready ID (the bench)
+     - four-state
      - 1 to 20
      - 2,429 to 2,614
      - 2,505.5
+     - 2,477
    * - oldest ready request first
+     - four-state
      - 1 to 20
      - 2,268 to 2,492
      - 2,411.5
+     - 2,462
+   * - random ready ID (the bench)
+     - two-state
+     - 1 to 20
+     - 2,396 to 2,569
+     - 2,502.5
+     - 2,501
+   * - oldest ready request first
+     - two-state
+     - 1 to 20
+     - 2,302 to 2,482
+     - 2,379.5
+     - 2,457
 
 On the same seed the in-order memory gave 2 to 232 fewer updates per 1,000
-cycles (106 at the median, about 4%). The figure of record, 2,501 (the sign-off
-bench, seed 1), is the random order's.
+cycles in the four-state simulator (106 at the median, about 4%), and from
+72 more to 221 fewer in the two-state one (116 fewer at the median). The
+figure of record, 2,501 (the sign-off bench, seed 1), is the random order's,
+and the probe's two-state run of seed 1 without ``+mem_oldest`` gives the
+same 2,501, so the patch leaves the bench's own order as it was.
 
 Pages streamed into one slice
 -----------------------------

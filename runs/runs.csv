@@ -131,4 +131,4 @@ top-rev-signoff-8,2026-12-25,d65d0dd,rae_top_rev,signoff,,,-40.9,,4.3,,,"slack a
 top-signoff-16,2026-12-25,d65d0dd,rae_top,signoff,69109,,5.1,,0.18,,,"whole run with --record on top-route-21 (7321 s at -j 10): SIGNOFF OPEN, 26 passed; open ir (tool rows 2.544%/2.611%), electrical (slew 75/71/70) and goals (2501 against 2976); drc, lvs, routing, clocks, sdc, slack, power (999.05 mW) and mutants pass; estimates"
 top-rev-signoff-9,2026-12-25,8c84ada,rae_top_rev,signoff,,,,,,,,"routing and lvs on top-rev-route-16 (1556 s at -j 8): lvs 7 of 7 and routing 6 of 6 pass, signal wire 2935800 um; estimates"
 ci-8bb2724,2026-12-25,8bb2724,all,ci,,,,,,,,"CI on a clean clone with an empty HOME: pass in 1842 s on an idle machine; the three DEFs equal to those of record; equivalence, scan shift, pin check, bench, coverage and mutant checks pass"
-bench-probe-1,2026-12-25,18c698f,rae_top,bench,,,,,,,,"four-state simulator on the RTL freeze with a scratch bench patch (runs/bench-probe-1.rst): workload seeds 1 to 20, 2429 to 2614 with the random ready ID, 2268 to 2492 with the oldest ready request first; 1 to 17 pages into one slice in both orders; every run BENCH PASS"
+bench-probe-1,2026-12-25,18c698f,rae_top,bench,,,,,,,,"both simulators on the RTL freeze with a scratch bench patch (runs/bench-probe-1.rst): workload seeds 1 to 20 (and in the two-state sign-off bench build), 2396 to 2614 with the random ready ID, 2268 to 2492 with the oldest ready request first (2457 on the sign-off bench's seed 1, 2501 in the bench's order); 1 to 17 pages into one slice in both orders; every run BENCH PASS"

@@ -60,7 +60,7 @@ estimate. Each run is a row of `runs/runs.csv`.
 | Revised outline pins | south, east and west pins in place, north pins moved with the edge, nothing in the northern tenth of a side | all 5,863 pins pass; the north edge moved 21.600 um; the slice files' checksums agree between the two builds | the pin check in CI at d65d0dd | met |
 | Scan chains | about 1,000 flops | shift passes through all 40 slice chains and all 264 chains of each top outline (108 to 988 flops a chain) | scan shift in CI at d65d0dd | met |
 | Layout equivalence | proved | the layout netlists of the slice, the top and the revised top equal to the RTL (the equivalence checker, scan held off) | `make dft-checks` in CI at d65d0dd | met |
-| Sustained workload | at least 2,976 updates per 1,000 cycles in steady state | 2,501 over 30,000 cycles after an 8,000-cycle warm-up (the sign-off bench, seed 1), with a memory that answers a random one of the IDs whose responses are due; 2,396 to 2,533 on other seeds and in the four-state simulator; with a memory that answers the oldest ready request first, 2,268 to 2,492 on 20 seeds in the four-state simulator (`bench-probe-1`); the cause is the uneven spread of each batch's pages over the slices, beyond the slice's 32-record ingress buffering, with the bucket store's write hold against the lanes' pair reads | CI's function run at d65d0dd, `top-signoff-16`, `runs/top-route-21.rst`, `runs/bench-probe-1.rst` | missed, pending |
+| Sustained workload | at least 2,976 updates per 1,000 cycles in steady state | 2,501 over 30,000 cycles after an 8,000-cycle warm-up (the sign-off bench, seed 1), with a memory that answers a random one of the IDs whose responses are due; 2,396 to 2,533 on other seeds and in the four-state simulator; with a memory that answers the oldest ready request first, 2,457 on the sign-off bench's seed 1 and 2,268 to 2,492 on 20 seeds in both simulators (`bench-probe-1`); the cause is the uneven spread of each batch's pages over the slices, beyond the slice's 32-record ingress buffering, with the bucket store's write hold against the lanes' pair reads | CI's function run at d65d0dd, `top-signoff-16`, `runs/top-route-21.rst`, `runs/bench-probe-1.rst` | missed, pending |
 | Two pages into one slice | at least 91 updates per 1,000 cycles | 204 | CI's function run at d65d0dd, `top-signoff-16` | met |
 | Mutants, slice | 85% of 30, 70% of 20 in control | 28 of 30 (93%), one more proved equivalent by the check; control 18 of 20 (90%) | CI's function run at d65d0dd, `slice-signoff-9` | met |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 19 of 20 (95%) | CI's function run at d65d0dd, `top-signoff-16` | met |
