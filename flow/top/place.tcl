@@ -215,14 +215,18 @@ global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pa
 # logic north of the band, and legalization took them on to the north band
 # east of the CSR block, about 450 um from the rest of the counters; the
 # carry path then missed setup by 41 ps at sign-off (top-rev-route-16).
-# Counter cells found north of the band go back into it, with every cell
+# Counter bits found north of the band go back into it, with every cell
 # north of the band that links to them, directly or through other such cells,
 # and to no slice pin, port or guided cell. Nets of more than 32 pins, such
-# as the scan enable, count for neither. Other cells there stay: moving all
-# of the north band's cells lengthened their wires (a trial on the revised
-# outline). The base outline keeps the placement that its sign-off judged
-# (top-route-21, where the counters meet setup), so the step runs in the
-# revised outline only.
+# as the scan enable, count for neither. The core's other registers there,
+# the ends of the crossings to the CSR block, stay where placement put them:
+# with them moved too (top-rev-route-17), setup missed by 1.4 ps elsewhere
+# and 109 pins broke the slew limit at sign-off, against +9.2 ps and 99
+# pins with the counter bits alone (top-rev-route-18). Other cells there stay
+# too: moving all of the north band's cells lengthened their wires (a trial
+# on the revised outline). The base outline keeps the placement that its
+# sign-off judged (top-route-21, where the counters meet setup), so the step
+# runs in the revised outline only.
 proc north_counter_cells {} {
   upvar block block band_top band_top
   set selected [dict create]
@@ -230,7 +234,7 @@ proc north_counter_cells {} {
     if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
       continue
     }
-    if {[lindex [$inst getLocation] 1] >= $band_top && [regexp {^u_core_config\.} [$inst getName]]} {
+    if {[lindex [$inst getLocation] 1] >= $band_top && [regexp {^u_core_config\.counter} [$inst getName]]} {
       dict set selected [$inst getId] $inst
     }
   }
@@ -310,7 +314,7 @@ proc pull_counter_south {} {
       if {![llength $xs]} {
         foreach other [$block getInsts] {
           lassign [$other getLocation] x y
-          if {$y < $band_top && [regexp {^u_core_config\.} [$other getName]]} {
+          if {$y < $band_top && [regexp {^u_core_config\.counter} [$other getName]]} {
             lappend xs $x
             lappend ys $y
           }
