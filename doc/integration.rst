@@ -340,12 +340,13 @@ by the current floorplan scripts.
 What the strip cost
 ~~~~~~~~~~~~~~~~~~~
 
-Both outlines built by the same scripts at commit f24a033 from the RTL
-freeze (``top-route-21`` and ``top-rev-route-16``), timed by the sign-off
-command (the whole run ``top-signoff-16`` and the slack and electrical
-groups ``top-rev-signoff-8``); IR from the last runs that measured it
-(``top-signoff-16``, and ``top-rev-signoff-2`` on ``top-rev-route-7``).
-Estimates: the SRAMs have typical views only.
+Both outlines built from the RTL freeze (``top-route-21`` by the scripts
+of f24a033, ``top-rev-route-18`` by those of 650ab00, which differ only in
+the revised outline's placement step and a bound of the hold ECO), timed by
+the sign-off command (the whole run ``top-signoff-16`` and the slack and
+electrical groups ``top-rev-signoff-11``); IR from the last runs that
+measured it (``top-signoff-16``, and ``top-rev-signoff-10`` on
+``top-rev-route-17``). Estimates: the SRAMs have typical views only.
 
 .. list-table::
    :header-rows: 1
@@ -358,36 +359,37 @@ Estimates: the SRAMs have typical views only.
      - 8.64 um, none
    * - Setup, func, SS / TT / FF
      - +5.1 / +139.2 / +203.6 ps
-     - -40.9 / +124.9 / +192.2 ps
+     - +9.2 / +138.7 / +202.2 ps
    * - Setup, shift, SS / TT / FF
      - +3,492.4 / +4,545.3 / +5,072.7 ps
-     - +2,088.8 / +3,651.5 / +4,463.0 ps
+     - +3,417.4 / +4,518.3 / +5,080.7 ps
    * - Hold, both modes, SS / TT / FF
      - +11.9 / +10.6 / +0.2 ps
-     - +10.2 / +11.1 / +4.3 ps
+     - +13.9 / +7.8 / +2.9 ps
    * - Slew pins over 320 ps, SS
      - 75
-     - 94
+     - 99
    * - Global-route wire length (the flow's route stage)
      - 3,189,031 um
-     - 3,190,393 um
+     - 3,142,659 um
    * - Global-route overflow (the flow's route stage)
      - 55 tracks
-     - 418 tracks
+     - 388 tracks
    * - IR drop at the slices' centres, VDD / VSS
      - 2.54% / 2.61%
-     - 2.47% / 2.56%
+     - 2.52% / 2.61%
 
 The revised outline loses the horizontal channel's rows, so its back-row
 outputs have their receivers in the band, and its CSR block sits under a
-shrunken north band (32 of its slew pins). Its setup misses by 40.9 ps on
-one counter of ``u_core_config``, two of whose bits the placer put in the
-north band, about 450 um from the rest; the base keeps every bit in the
-south band. The flow's repair and placement move by a few picoseconds and
-cells on small changes, so the slew pins and the CSR block are the costs of
-the outline that these runs show plainly, and the setup miss is a placement
-fault. Keeping the counter's logic in the band should remove it; that has
-not been built.
+shrunken north band, at the ends of crossings of about 430 um from the band
+with no row for a repeater (32 of its slew pins). Global placement put the
+carry logic of two counter bits in the vertical channel between two
+back-row slices, from where legalization took it to the north band, and
+setup missed by 40.9 ps (``top-rev-route-16``); the revised outline's
+placement now moves that logic back into the band. The flow's repair and
+placement move by a few picoseconds and cells on small changes, so the slew
+pins and the CSR block's crossings are the costs of the outline that these
+runs show plainly.
 
 Pins
 ----

@@ -132,3 +132,7 @@ top-signoff-16,2026-12-25,d65d0dd,rae_top,signoff,69109,,5.1,,0.18,,,"whole run 
 top-rev-signoff-9,2026-12-25,8c84ada,rae_top_rev,signoff,,,,,,,,"routing and lvs on top-rev-route-16 (1556 s at -j 8): lvs 7 of 7 and routing 6 of 6 pass, signal wire 2935800 um; estimates"
 ci-8bb2724,2026-12-25,8bb2724,all,ci,,,,,,,,"CI on a clean clone with an empty HOME: pass in 1842 s on an idle machine; the three DEFs equal to those of record; equivalence, scan shift, pin check, bench, coverage and mutant checks pass"
 bench-probe-1,2026-12-25,18c698f,rae_top,bench,,,,,,,,"both simulators on the RTL freeze with a scratch bench patch (runs/bench-probe-1.rst): workload seeds 1 to 20 (and in the two-state sign-off bench build), 2396 to 2614 with the random ready ID, 2268 to 2492 with the oldest ready request first (2457 on the sign-off bench's seed 1, 2501 in the bench's order); 1 to 17 pages into one slice in both orders; every run BENCH PASS"
+top-rev-route-17,2026-12-25,b5073dc,rae_top_rev,final,,,0.00,0.00,7.12,261,0,"every u_core_config cell north of the band and its linked logic moved into the band after global placement (152 cells); placement slack 0.0 (was -75.1), after routing -29.3 ps, 2077 hold buffers; wire 2886681 um; SLVT 3.90%; the same DEF at 8 threads and through make at 4; estimates"
+top-rev-signoff-10,2026-12-25,8202fb0,rae_top_rev,signoff,69109,,-1.4,,4.5,,,"whole run with --record on top-rev-route-17 (8077 s at -j 10): SIGNOFF OPEN, 25 passed; setup -1.4 ps on 2 staging-queue endpoints, TT +132.2 ps; slew 109 pins; ir 2.519%/2.610% (tool rows); frozen 22684 changes; drc, lvs, routing, power (995.33 mW), clocks, sdc, gatesim and mutants pass; estimates"
+top-rev-route-18,2026-12-25,650ab00,rae_top_rev,final,,,0.00,0.00,8.01,388,0,"only the counter bits seed the move (134 cells); placement slack 0.0, after routing -39.7 ps, 1336 hold buffers; global-route wire 3142659 um, routed 2897303 um; SLVT 3.86%; estimates"
+top-rev-signoff-11,2026-12-25,8202fb0,rae_top_rev,signoff,,,9.2,,2.9,,,"slack and electrical on top-rev-route-18 (the trial's folder, 804 s at -j 8): setup met at every corner (+9.2 ps at SS, +138.7 ps at TT), hold +2.9 ps at FF; slew 99/97/96 pins; the slack group fails only on the pending row for the old setup miss, removed; estimates"

@@ -208,7 +208,9 @@ were stopped at placement:
   cells there.
 
 A fix must move only the counter's logic, for example by a guide for
-``u_core_config`` in the band; it has not been built.
+``u_core_config`` in the band; it was not built in this round. The
+revised outline's placement later took the counters' logic back into the
+band after global placement (``runs/top-rev-route-18.rst``).
 
 Of the revised top's 94 slew pins at SS, 32 lie in the CSR block under
 the shrunken north band, 44 at repair buffers, 7 at back-row slice inputs,

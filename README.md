@@ -16,16 +16,16 @@ The picture is the routed and filled top of run `top-route-21`, drawn by
 `flow/top/picture.tcl` in `make final-top`. The design is **not signed off**
 as a whole. The RTL is frozen at commit 0c00e8b (see the RTL freeze section
 of `doc/plan.rst`), and the slice, the top and the revised outline were laid
-out from it (`slice-route-5`, `top-route-21`, `top-rev-route-16`, built by
-the scripts of f24a033). The slice passes its whole sign-off run (`slice-
+out from it (`slice-route-5` and `top-route-21`, built by the scripts of
+f24a033, and `top-rev-route-18`, built by those of 650ab00). The slice passes its whole sign-off run (`slice-
 signoff-9`, SIGNOFF PASS). The top's whole run (`top-signoff-16`) ends
 SIGNOFF OPEN: 26 checks pass, among them slack, clocks, drc, lvs, routing,
 power and mutants, and what fails is on the pending list: slew at the ends
 of the runs between the back row and the band (75 pins), IR drop at the
 slices' centres (a modelling limit of the sign-off command, see below) and
-the sustained workload. The revised outline misses setup by 40.9 ps on three
-endpoints of one counter, whose two bits the placer put in the north band,
-and slew on 94 pins. Each open item stands with its figure and cause in
+the sustained workload. The revised outline now meets setup (+9.2 ps at SS)
+since the counters' carry logic is kept in the band, and misses slew on 99
+pins. Each open item stands with its figure and cause in
 `signoff/pending`; the sustained workload reaches 2,501 updates per 1,000
 cycles in steady state against 2,976. Release 1.0 has not been cut, since
 its bar is SIGNOFF PASS at every level and outline.
@@ -51,9 +51,9 @@ estimate. Each run is a row of `runs/runs.csv`.
 | DRC, LVS | no class of error beyond a stock block's | both pass at the slice (`slice-signoff-9`) and at the base top (`top-signoff-16`, drc 3 of 3, lvs 7 of 7); LVS passes on `top-rev-route-16` (`top-rev-signoff-9`, 7 of 7), DRC was not run there | `slice-signoff-9`, `top-signoff-16`, `top-rev-signoff-9` | met at the slice and the base top; LVS met on the revised top, DRC not run there |
 | Static IR drop, top | 2% a rail | VDD 2.544%, VSS 2.611%, at the centres of `u_slice0` and `u_slice3`. Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver read 1.04% and 0.87% for this grid (`runs/top-route-10.rst`). The own IR sum stands in (see Own analysis) | `top-signoff-16` | tool: pending |
 | Power, top | reported | 999.1 mW at TT on the workload run, each slice counted with its own run (157.69 mW) | `top-signoff-16` | met |
-| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | setup at SS -40.9 ps on 3 endpoints (`u_core_config.counter[50]` to `counter[62]`: two counter bits placed in the north band, 450 um from the rest), TT +124.9 ps, FF hold +4.3 ps in both modes; 94 / 92 / 91 slew pins, 32 of them in the CSR block under the shrunken north band; routing and LVS pass (`top-rev-signoff-9`); DRC, power and IR not run on `top-rev-route-16` (IR 2.47% and 2.56% on `top-rev-route-7`, `tool:` rows); the [frozen] logic check finds about 22,500 changes (`top-rev-signoff-2`), since the flow rebuilds logic in each outline | `top-rev-signoff-8` (slack and electrical on `top-rev-route-16`), `top-rev-signoff-9` (routing and LVS) | missed, pending |
-| Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-21` and `top-rev-route-16` | met |
-| SLVT share | at most 25% of cells | slice 0.00%, top 2.34%, revised top 3.39% | `make metrics metrics-rev` | met |
+| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | on `top-rev-route-18`: setup at SS +9.2 ps, TT +138.7 ps, FF hold +2.9 ps in both modes; 99 / 97 / 96 slew pins, 32 of them in the CSR block at the ends of 430 um crossings from the band with no row for a repeater (`top-rev-signoff-11`, slack and electrical). On `top-rev-route-17`, which differs in placement and routing, the whole run `top-rev-signoff-10` passed drc, lvs, routing, power (995.3 mW), clocks, sdc, function and mutants, with IR 2.519% and 2.610% (`tool:` rows) and 22,684 [frozen] logic changes, since the flow rebuilds logic in each outline | `top-rev-signoff-11`, `top-rev-signoff-10`, `runs/top-rev-route-18.rst` | missed, pending |
+| Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-21` and `top-rev-route-18` | met |
+| SLVT share | at most 25% of cells | slice 0.00%, top 2.34%, revised top 3.86% | `make metrics metrics-rev` | met |
 | Slice utilization | 62% at floorplan | 70.22% routed, before fill | `make metrics`, `slice-route-5` | as planned |
 | Top channels between slices | base at most 14 um, revised at most 10 um | base 9.94 um vertical and 12.96 um horizontal, with rows in the middle 10 um of the horizontal one for receivers and repeaters; revised 9.94 and 8.64 um, no rows inside | `make metrics metrics-rev` | met |
 | Outlines | die area goals 46,000, 407,000 and 390,700 um2; revised die at most 386,832 um2 | slice 221.184 x 205.200 um (45,387 um2); top 751.086 x 536.490 um (402,951 um2); revised top 751.086 x 514.890 um (386,727 um2), 1,907 rows, 95.974% of the base height | floorplans, pin check | met |
@@ -126,9 +126,8 @@ check again with the same survivors.
 What is open, with its best figure and cause, stands in `signoff/pending`:
 at the top, slew at the ends of the runs between the back row and the band
 (75 pins), IR drop at the slices' centres (a row marked `tool:`, see below)
-and the sustained workload; in the revised outline the same (94 slew pins),
-a setup miss of 40.9 ps on one counter of `u_core_config` whose two bits
-the placer put in the north band, and its frozen logic. The workload misses
+and the sustained workload; in the revised outline the same (99 slew pins,
+32 of them at the CSR block's crossings from the band) and its frozen logic. The workload misses
 by 16%: each batch spreads its eight pages unevenly over the six slices,
 the busiest slice's ingress FIFO and staging queue fill while the others
 run dry, and only 96 to 128 records of buffering a slice reach 2,976 in the
@@ -159,7 +158,7 @@ of the top, each built the same way. Last come the equivalence of each
 layout netlist with the RTL, a shift through every scan chain and the pin
 check of the two outlines. The route check fails on router violations,
 wiring faults, negative slack, unconstrained endpoints and unmatched
-constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME passed in 37 minutes (2,194 s) at commit d65d0dd, beside a sign-off run of the slice on the same machine, and rebuilt `slice-route-5`, `top-route-21` and `top-rev-route-16` with DEFs equal byte for byte to those of record; the equivalence of all three layout netlists (EQUIVALENT), the scan shift through every chain, the pin check and the bench, coverage and mutant checks at both levels passed there. CI passed again at 8bb2724, after the pending list's new rows, in 31 minutes (1,842 s) on an idle machine, with the same DEFs. Later commits change only records and documents.
+constraints that `signoff/pending` does not list. CI on a clean clone with an empty HOME passed in 37 minutes (2,194 s) at commit d65d0dd, beside a sign-off run of the slice on the same machine, and rebuilt `slice-route-5`, `top-route-21` and `top-rev-route-16` with DEFs equal byte for byte to those of record; the equivalence of all three layout netlists (EQUIVALENT), the scan shift through every chain, the pin check and the bench, coverage and mutant checks at both levels passed there. CI passed again at 8bb2724, after the pending list's new rows, in 31 minutes (1,842 s) on an idle machine, with the same DEFs. CI passed again on a clean clone at 650ab00 in 43 minutes (2,566 s), beside a sign-off run of the revised top: it rebuilt `slice-route-5` and `top-route-21` with the same DEFs and the revised outline's new layout `top-rev-route-18` with a DEF equal to this build's, proved all three layout netlists EQUIVALENT, shifted every chain and passed the pin check, the bench (2,501) and the mutant checks. Later commits change only records and documents.
 
 | Target | What it does |
 |---|---|
