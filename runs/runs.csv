@@ -136,3 +136,4 @@ top-rev-route-17,2026-12-25,b5073dc,rae_top_rev,final,,,0.00,0.00,7.12,261,0,"ev
 top-rev-signoff-10,2026-12-25,8202fb0,rae_top_rev,signoff,69109,,-1.4,,4.5,,,"whole run with --record on top-rev-route-17 (8077 s at -j 10): SIGNOFF OPEN, 25 passed; setup -1.4 ps on 2 staging-queue endpoints, TT +132.2 ps; slew 109 pins; ir 2.519%/2.610% (tool rows); frozen 22684 changes; drc, lvs, routing, power (995.33 mW), clocks, sdc, gatesim and mutants pass; estimates"
 top-rev-route-18,2026-12-25,650ab00,rae_top_rev,final,,,0.00,0.00,8.01,388,0,"only the counter bits seed the move (134 cells); placement slack 0.0, after routing -39.7 ps, 1336 hold buffers; global-route wire 3142659 um, routed 2897303 um; SLVT 3.86%; estimates"
 top-rev-signoff-11,2026-12-25,8202fb0,rae_top_rev,signoff,,,9.2,,2.9,,,"slack and electrical on top-rev-route-18 (the trial's folder, 804 s at -j 8): setup met at every corner (+9.2 ps at SS, +138.7 ps at TT), hold +2.9 ps at FF; slew 99/97/96 pins; the slack group fails only on the pending row for the old setup miss, removed; estimates"
+top-rev-signoff-12,2026-12-25,650ab00,rae_top_rev,signoff,,,,,,,0,"frozen, lvs, routing, power, ir and drc on top-rev-route-18 (the trial's folder, equal DEF; 5956 s at -j 8 beside CI): lvs 7 of 7, routing 6 of 6, power 995.75 mW and drc 3 of 3 pass; ir 2.519%/2.610% (tool rows); frozen 22672 changes; estimates"

@@ -47,11 +47,11 @@ estimate. Each run is a row of `runs/runs.csv`.
 | Hold at FF, top | 8 ps uncertainty | +0.18 ps at FF in both modes, +10.6 ps at TT, +11.9 ps at SS | `top-signoff-16` | met |
 | Clock tree, top | port registers within 5% of the period (47.6 ps) of the mean at each corner; clock slew at TT at most 60 ps | the sign-off clock check passes, 16 of 16 items: port registers within 33.4 ps of the mean at SS, 28.7 ps at TT and 26.2 ps at FF, clock slew at TT 43.4 ps; the tree is the stock builder's with the clock-gate skew, the designed trunk of the plan is not built | `top-signoff-16` | met |
 | Slew at the top | 320 ps | 75 / 71 / 70 pins over at SS / TT / FF, worst 0.401 ns: 32 landing-buffer inputs, 31 back-row slice inputs, 10 repair buffers and 2 CSR gates, at the ends of the runs over the front row where a neighbouring run lies one or two M7 tracks away (62 in `top-route-20d`); the flow reads these slews 1.05 to 1.76 times lower than sign-off | `top-signoff-16` | missed, pending |
-| Router violations, wiring faults | none | 0 and 0 in the flow at the slice and both tops; the sign-off routing check passes at the slice (`slice-signoff-9`), the base top (`top-signoff-16`) and the revised top (`top-rev-signoff-9`) | `slice-route-5`, `top-route-21`, `top-rev-route-16`, `slice-signoff-9`, `top-signoff-16`, `top-rev-signoff-9` | met |
-| DRC, LVS | no class of error beyond a stock block's | both pass at the slice (`slice-signoff-9`) and at the base top (`top-signoff-16`, drc 3 of 3, lvs 7 of 7); LVS passes on `top-rev-route-16` (`top-rev-signoff-9`, 7 of 7), DRC was not run there | `slice-signoff-9`, `top-signoff-16`, `top-rev-signoff-9` | met at the slice and the base top; LVS met on the revised top, DRC not run there |
+| Router violations, wiring faults | none | 0 and 0 in the flow at the slice and both tops; the sign-off routing check passes at the slice (`slice-signoff-9`), the base top (`top-signoff-16`) and the revised top (`top-rev-signoff-12`) | `slice-route-5`, `top-route-21`, `top-rev-route-18`, `slice-signoff-9`, `top-signoff-16`, `top-rev-signoff-12` | met |
+| DRC, LVS | no class of error beyond a stock block's | both pass at the slice (`slice-signoff-9`), at the base top (`top-signoff-16`, drc 3 of 3, lvs 7 of 7) and at the revised top (`top-rev-signoff-12` on `top-rev-route-18`, drc 3 of 3, lvs 7 of 7) | `slice-signoff-9`, `top-signoff-16`, `top-rev-signoff-12` | met |
 | Static IR drop, top | 2% a rail | VDD 2.544%, VSS 2.611%, at the centres of `u_slice0` and `u_slice3`. Sign-off's solver draws each slice's current from the middle points of its M6 supply straps, all on the slice's centre line; the layout tool's newer solver read 1.04% and 0.87% for this grid (`runs/top-route-10.rst`). The own IR sum stands in (see Own analysis) | `top-signoff-16` | tool: pending |
 | Power, top | reported | 999.1 mW at TT on the workload run, each slice counted with its own run (157.69 mW) | `top-signoff-16` | met |
-| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | on `top-rev-route-18`: setup at SS +9.2 ps, TT +138.7 ps, FF hold +2.9 ps in both modes; 99 / 97 / 96 slew pins, 32 of them in the CSR block at the ends of 430 um crossings from the band with no row for a repeater (`top-rev-signoff-11`, slack and electrical). On `top-rev-route-17`, which differs in placement and routing, the whole run `top-rev-signoff-10` passed drc, lvs, routing, power (995.3 mW), clocks, sdc, function and mutants, with IR 2.519% and 2.610% (`tool:` rows) and 22,684 [frozen] logic changes, since the flow rebuilds logic in each outline | `top-rev-signoff-11`, `top-rev-signoff-10`, `runs/top-rev-route-18.rst` | missed, pending |
+| Revised outline | SIGNOFF PASS, with logic and pin order kept from the base | on `top-rev-route-18`: setup at SS +9.2 ps, TT +138.7 ps, FF hold +2.9 ps in both modes; 99 / 97 / 96 slew pins, 32 of them in the CSR block at the ends of 430 um crossings from the band with no row for a repeater (`top-rev-signoff-11`); drc, lvs, routing and power (995.8 mW) pass, IR 2.519% and 2.610% (`tool:` rows), 22,672 [frozen] logic changes, since the flow rebuilds logic in each outline (`top-rev-signoff-12`); clocks, sdc, gatesim and the function checks passed on `top-rev-route-17` (`top-rev-signoff-10`, whole run), not on this layout | `top-rev-signoff-11`, `top-rev-signoff-12`, `top-rev-signoff-10`, `runs/top-rev-route-18.rst` | missed, pending |
 | Unconstrained endpoints in the flow | none beyond the allowed unread inputs | 19, the unread AHB inputs that the configuration allows | route check, `top-route-21` and `top-rev-route-18` | met |
 | SLVT share | at most 25% of cells | slice 0.00%, top 2.34%, revised top 3.86% | `make metrics metrics-rev` | met |
 | Slice utilization | 62% at floorplan | 70.22% routed, before fill | `make metrics`, `slice-route-5` | as planned |
